@@ -2,9 +2,13 @@ include = "signoff/galliwasp.limits.toml"
 design = "design.json"
 patience = 4
 
+# the final database by default; -D stage=3_place reads an earlier one while working
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/galliwasp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/galliwasp/base/6_final.odb"
+odb = "build/flow/results/asap7/galliwasp/base/$stage.odb"
 gds = "build/flow/results/asap7/galliwasp/base/6_final.gds"
 
 [[macro]]
@@ -80,3 +84,50 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 0.40]
 output_ns = [0.0, 0.45]
+
+# scan is stitched after placement, and test_mode opens every clock gate and bypasses the reset synchronizers
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane[*].buffer.read_gray", "lane[*].buffer.write_gray", "tx_fifo.read_gray", "tx_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers of the elastic buffers and the transmit FIFO, one bit changing per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane[*].buffer.read_flushing", "lane[*].buffer.write_stop", "tx_fifo.read_stop", "tx_fifo.write_stop"]
+reason = "flush and stop levels, held by their source until the other side's synchronized copy is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_sync.stage2", "lane[*].reset_sync.stage2", "tx_reset_sync.stage2"]
+reason = "each side of a two-clock FIFO passes its reset state to the other side as a level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane[*].receive.word_burst", "link_state.lane_command", "link_state.tx_gear", "tx_fifo.status"]
+reason = "burst-start indication, lane command, gear and lane status levels, each held for many cycles of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
+to = ["core_reset_sync.stage*", "tx_reset_sync.stage*", "lane[*].reset_sync.stage*"]
+modes = ["func"]
+reason = "reset ports, asserted asynchronously and released through two-stage reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["lane[*].buffer.storage"]
+to = ["lane[*].buffer.read_word"]
+reason = "elastic buffer words are read only at addresses that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["tx_fifo.lane[*].storage"]
+to = ["framer[*].framer.rmmi_tx_ctrl", "framer[*].framer.rmmi_tx_data"]
+reason = "transmit FIFO words are read only at addresses that the synchronized write pointer shows as written"
