@@ -17,14 +17,23 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
 
 include flow/flow.mk
+include tests/scan/scan.mk
+include tests/fourstate/fourstate.mk
 
 # checks that run on every landing
 ci: model-check bench place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 	$(FLOOR_CHECK)
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# the whole run and the project's own checks; each runs even when another fails
+signoff: $(FINAL_GDS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/galliwasp || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory clock-plan || status=1; \
+	$(MAKE) --no-print-directory cell-report || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff

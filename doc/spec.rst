@@ -1755,27 +1755,36 @@ In ``shift`` every clock runs at 100 MHz, ``test_mode`` forces every gate open
 and bypasses the reset synchronizers, and ``scan_en`` selects the scan path.
 The chains are flushed by the project's own scan shift simulation.
 
+The table gives the chains as stitched at EB_DEPTH 24 (placed database of
+commit 11bc166, listing scan_chains.txt).
+Each lane holds more flops than first planned, because its elastic buffer
+stores 24 words of 21 bits in flops.
+
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
      - Planned flops
-     - Planned length
+     - Stitched flops
+     - Longest chain
    * - ``scan_in[7:0]`` to ``scan_out[7:0]``
      - core_clk
      - 6,000
-     - 750
+     - 5,257
+     - 662
    * - ``scan_in[8]`` to ``scan_out[8]``
      - tx_wclk
      - 200
-     - 200
+     - 130
+     - 130
    * - ``scan_in[9+i]`` to ``scan_out[9+i]``
      - rx_wclk i
      - 400 each
-     - 400
+     - 664 each
+     - 664
 
-The longest chain shifts in 7.5 us.
+The longest chain (664 flops) shifts in 6.64 us at 100 MHz.
 
 Sizing
 ------

@@ -3,6 +3,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(FLOW_VARIANT)
 FLOW_CORES := 4
+ROUTE_CORES := 8
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -14,19 +15,28 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 SYNTH_ODB := $(FLOW_RESULTS)/1_synth.odb
 FLOORPLAN_ODB := $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+CTS_ODB := $(FLOW_RESULTS)/4_cts.odb
+GRT_ODB := $(FLOW_RESULTS)/5_1_grt.odb
+ROUTED_ODB := $(FLOW_RESULTS)/5_route.odb
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
 
 # a stage's settings are its own section of config.mk, copied only when they change,
 # so that editing a later stage's settings does not restart synthesis
 FLOW_SETTINGS := $(FLOW_WORK)/settings
 $(FLOW_SETTINGS)/%.mk: flow/config.mk
 	@mkdir -p $(@D)
-	@awk -v stage=$* 'BEGIN { section = "synth" } /^# floorplan$$/ { section = "floorplan" } /^# placement$$/ { section = "place" } /^# clock tree$$/ { section = "cts" } section == stage' $< > $@.new
+	@awk -v stage=$* 'BEGIN { section = "synth" } /^# floorplan$$/ { section = "floorplan" } /^# placement$$/ { section = "place" } /^# clock tree$$/ { section = "cts" } /^# global route$$/ { section = "grt" } /^# detailed route$$/ { section = "route" } /^# finishing$$/ { section = "final" } section == stage' $< > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_INPUTS := design.json $(RTL_FILES) constraints/func.sdc $(FLOW_SETTINGS)/synth.mk
 FLOORPLAN_INPUTS := flow/pins.tcl flow/macros.tcl flow/clock_gates.tcl flow/power.tcl flow/scan_swap.tcl $(FLOW_SETTINGS)/floorplan.mk
 PLACE_INPUTS := flow/scan_stitch.tcl $(FLOW_SETTINGS)/place.mk
+CTS_INPUTS := $(wildcard flow/cts_trunk.tcl) flow/post_cts.tcl constraints/func.sdc $(FLOW_SETTINGS)/cts.mk
+GRT_INPUTS := $(FLOW_SETTINGS)/grt.mk
+ROUTE_INPUTS := $(FLOW_SETTINGS)/route.mk
+FINAL_INPUTS := flow/final_rc.tcl $(FLOW_SETTINGS)/final.mk
 
 # a stage reruns when the content of its inputs changes, not their dates,
 # because every checkout lays the files anew
@@ -34,6 +44,10 @@ STAMPS := $(FLOW_WORK)/stamps
 STAGE_INPUTS_synth = $(SYNTH_INPUTS)
 STAGE_INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 STAGE_INPUTS_place = $(PLACE_INPUTS)
+STAGE_INPUTS_cts = $(CTS_INPUTS)
+STAGE_INPUTS_grt = $(GRT_INPUTS)
+STAGE_INPUTS_route = $(ROUTE_INPUTS)
+STAGE_INPUTS_final = $(FINAL_INPUTS)
 .SECONDEXPANSION:
 $(STAMPS)/%.sha: FORCE $$(STAGE_INPUTS_$$*)
 	@mkdir -p $(@D)
@@ -45,7 +59,7 @@ FORCE:
 
 FLOOR_CHECK = FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_init -exit -threads 2 flow/check_floorplan.tcl
 
-.PHONY: synth floorplan place check-floorplan flow-picture timing-report synth-count
+.PHONY: synth floorplan place cts grt route final gds check-floorplan flow-picture timing-report synth-count
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
@@ -64,6 +78,32 @@ $(PLACED_ODB): $(FLOORPLAN_ODB) $(STAMPS)/place.sha
 	$(ORFS) clean_place
 	$(ORFS) do-place
 
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTED_ODB)
+final: $(FINAL_ODB)
+gds: $(FINAL_GDS)
+
+$(CTS_ODB): $(PLACED_ODB) $(STAMPS)/cts.sha
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+# global and detailed routing take more threads, pinned so that runs repeat
+$(GRT_ODB): $(CTS_ODB) $(STAMPS)/grt.sha
+	$(ORFS) clean_route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-grt
+
+$(ROUTED_ODB): $(GRT_ODB) $(STAMPS)/route.sha
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FINAL_ODB): $(ROUTED_ODB) $(STAMPS)/final.sha
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+
+$(FINAL_GDS): $(FINAL_ODB)
+	$(ORFS) do-gds
+
 check-floorplan: $(PLACED_ODB)
 	$(FLOOR_CHECK)
 
@@ -80,3 +120,17 @@ synth-count:
 	@awk '/_ASAP7_75t_|fakeregfile/ && $$1 ~ /^[0-9]+$$/ { cells += $$1; if ($$3 ~ /^(BUF|TIE)/) skipped += $$1; if ($$3 ~ /^fakeregfile/) macros += $$1 } \
 	END { printf "%d cells, %d without buffers and ties, of which %d macros\n", cells, cells - skipped, macros }' \
 	$(FLOW_WORK)/reports/asap7/galliwasp/$(FLOW_VARIANT)/synth_stat.txt
+
+# utilization at the floorplan and final, and the final SLVT share
+CELL_REPORT_DBS ?= $(FLOORPLAN_ODB) $(FINAL_ODB)
+.PHONY: cell-report
+cell-report:
+	@mkdir -p build/reports
+	CELL_REPORT_DBS="$(CELL_REPORT_DBS)" CELL_REPORT_FILE=build/reports/cells.txt openroad -no_init -exit -threads 1 flow/cell_report.tcl
+
+# a missing database must stop the report
+.PHONY: cell-report-selftest
+cell-report-selftest:
+	@if CELL_REPORT_DBS=build/no_such.odb CELL_REPORT_FILE=/dev/null openroad -no_init -exit -threads 1 flow/cell_report.tcl > /dev/null 2>&1; then \
+	  echo "cell report self-test: a missing database passed"; exit 1; fi
+	@echo "cell report self-test: a missing database was caught"
