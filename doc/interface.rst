@@ -182,6 +182,8 @@ earlier byte in [7:0].
 contiguous from bit 0 (0001, 0011, 0111 or 1111), and ``up_txd_tlast`` marks
 the last beat.
 The length in DW1[31:16] must equal the bytes in the payload.
+The block counts the bytes from that length and does not read
+``up_txd_tkeep``.
 A payload of zero length is one beat with ``up_txd_tkeep`` 0000 and
 ``up_txd_tlast`` set.
 A data packet header is accepted only once its whole payload has been

@@ -2,14 +2,15 @@ include = "signoff/galliwasp.limits.toml"
 design = "design.json"
 patience = 4
 
-# the final database by default; -D stage=3_place reads an earlier one while working
+# the final database by default; -D stage=3_place or -D variant=NAME reads another while working
 [vars]
 stage = "6_final"
+variant = "base"
 
 [files]
 synth = "build/flow/results/asap7/galliwasp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/galliwasp/base/$stage.odb"
-gds = "build/flow/results/asap7/galliwasp/base/6_final.gds"
+odb = "build/flow/results/asap7/galliwasp/$variant/$stage.odb"
+gds = "build/flow/results/asap7/galliwasp/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -131,3 +132,19 @@ scheme = "qualified"
 from = ["tx_fifo.lane[*].storage"]
 to = ["framer[*].framer.rmmi_tx_ctrl", "framer[*].framer.rmmi_tx_data"]
 reason = "transmit FIFO words are read only at addresses that the synchronized write pointer shows as written"
+
+# inputs that the interface defines but the block does not need
+[[allow]]
+what = "unread_input"
+names = ["up_txh_data[96]", "up_txh_data[97]", "up_txh_data[98]", "up_txh_data[99]", "up_txh_data[100]", "up_txh_data[101]", "up_txh_data[102]", "up_txh_data[103]", "up_txh_data[104]", "up_txh_data[105]", "up_txh_data[106]", "up_txh_data[107]", "up_txh_data[108]", "up_txh_data[109]", "up_txh_data[110]", "up_txh_data[111]", "up_txh_data[112]", "up_txh_data[113]", "up_txh_data[114]", "up_txh_data[115]", "up_txh_data[116]", "up_txh_data[117]", "up_txh_data[118]", "up_txh_data[119]", "up_txh_data[120]", "up_txh_data[121]", "up_txh_data[122]", "up_txh_data[123]", "up_txh_data[124]", "up_txh_data[125]", "up_txh_data[126]", "up_txh_data[127]"]
+reason = "header bits [127:96] are ignored on transmit, because the block computes the CRC-16 and the link control word"
+
+[[allow]]
+what = "unread_input"
+names = ["up_txd_tkeep"]
+reason = "the payload's byte count comes from the header's length field, so the keep bits carry nothing new"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide at byte addresses, and the two low address bits are ignored"
