@@ -58,7 +58,7 @@ foreach database $databases {
   puts $line
   puts $report $line
   set last_slvt [dict get $shares SLVT]
-  $db destroy
+  odb::dbDatabase_destroy $db
 }
 
 # the limit applies to the last database, the final layout
