@@ -127,7 +127,7 @@ link.
    * - RMMI transmit
      - ``lane_command`` returns to stall, so every lane ends its burst once the
        FIFO is flushed.
-       ``rmmi_tx_gear`` returns to 3.
+       ``rmmi_tx_gear`` returns to 3 within three ``tx_wclk`` cycles.
      - ``rmmi_tx_burst``, ``rmmi_tx_hibern8``, ``rmmi_tx_data`` and
        ``rmmi_tx_ctrl`` are low on every lane.
        ``rmmi_tx_gear`` keeps the gear in use.

@@ -66,6 +66,7 @@ module tx_fifo (
   logic [1:0] command_previous;
   logic [1:0] gear_synced;
   logic [1:0] gear_previous;
+  logic       gear_settled;
   logic [3:0] phy_ready;
   logic       lanes_in_burst;
   logic       lanes_hibernating;
@@ -251,14 +252,20 @@ module tx_fifo (
   always_ff @(posedge tx_wclk) begin
     if (!tx_reset_n) begin
       command <= STALL;
+    end else if (command_synced == command_previous && command_synced != CHANGING) begin
+      command <= command_synced;
+    end
+  end
+
+  // the gear follows link_state through a tx reset too, so that a lone tx reset keeps the
+  // gear in use; with no settled gear from the core side, the reset gives gear 3
+  assign gear_settled = gear_synced == gear_previous && gear_synced != 2'd0;
+
+  always_ff @(posedge tx_wclk) begin
+    if (gear_settled) begin
+      rmmi_tx_gear <= gear_synced;
+    end else if (!tx_reset_n) begin
       rmmi_tx_gear <= 2'd3;
-    end else begin
-      if (command_synced == command_previous && command_synced != CHANGING) begin
-        command <= command_synced;
-      end
-      if (gear_synced == gear_previous && gear_synced != 2'd0) begin
-        rmmi_tx_gear <= gear_synced;
-      end
     end
   end
 
