@@ -14,7 +14,7 @@ model: model-check
 
 # testbench on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 include flow/flow.mk
 include tests/scan/scan.mk

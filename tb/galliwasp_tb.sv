@@ -88,6 +88,7 @@ module galliwasp_tb;
   logic core_rst_n = 1'b0;
   logic tx_rst_n = 1'b0;
   logic [3:0] rx_rst_n = 4'b0000;
+  logic test_mode = 1'b0;
 
   wire [3:0][15:0] rx_data;
   wire [3:0][1:0] rx_ctrl;
@@ -201,7 +202,7 @@ module galliwasp_tb;
     .reg_rdata(reg_rdata),
     .reg_ack(reg_ack),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(13'h0000),
     .scan_out(scan_out)
   );
@@ -224,9 +225,11 @@ module galliwasp_tb;
     .phy_ready(rmmi_tx_ready)
   );
 
-  // lane clocks follow the gear of their transmitter, which changes only in hibernate
-  always @(rmmi_tx_gear) begin
-    if (rmmi_tx_gear >= 2'd1) begin
+  // lane clocks follow the gear of their transmitter, which changes only in hibernate.
+  // rmmi_tx_gear is ignored while tx_rst_n is low, because it holds its power-up value
+  // until the first tx_wclk edge of the reset.
+  always @(rmmi_tx_gear or tx_rst_n) begin
+    if (tx_rst_n && rmmi_tx_gear >= 2'd1) begin
       tx_period = 3.432ns * gear_scale(int'(rmmi_tx_gear));
     end
   end
@@ -236,11 +239,11 @@ module galliwasp_tb;
   end
 
   function automatic void fail(input string message);
-    $display("BENCH FAIL %s at %0t ps (%s): %s", test, $realtime / 1ps, step, message);
+    $display("BENCH FAIL %s at %0.0f ps (%s): %s", test, $realtime / 1ps, step, message);
     $fatal(1);
   endfunction
 
-  // core reset window, as seen at the ports
+  // core reset window, as seen at the ports, which test mode shortens to the port's own level
 
   int core_edges_since_release = 99;
   bit core_in_reset = 1;
@@ -252,7 +255,7 @@ module galliwasp_tb;
     end else if (core_edges_since_release < 99) begin
       core_edges_since_release++;
     end
-    core_in_reset = !core_rst_n || core_edges_since_release < 2;
+    core_in_reset = !core_rst_n || (!test_mode && core_edges_since_release < 2);
   end
 
   // no port accepts a transfer while the core is in reset
@@ -264,7 +267,7 @@ module galliwasp_tb;
                          up_txh_ready, up_txd_tready, up_rxh_valid, up_rxd_tvalid, reg_ack));
         end
       end
-    end else if (core_in_reset) begin
+    end else if (core_in_reset && !(test_mode && core_rst_n)) begin
       if (up_txh_ready || up_txd_tready || up_rxh_valid || up_rxd_tvalid || reg_ack) begin
         fail($sformatf("port active before the core left reset: txh_ready %b txd_tready %b rxh_valid %b rxd_tvalid %b reg_ack %b",
                        up_txh_ready, up_txd_tready, up_rxh_valid, up_rxd_tvalid, reg_ack));
@@ -296,6 +299,7 @@ module galliwasp_tb;
   bit reg_expect_ack = 0;
   logic [31:0] reg_last_rdata = '0;
   bit reg_rdata_valid = 0;
+  int reg_cycles = 0;
 
   always @(negedge core_clk) begin
     if (reg_ack && !reg_expect_ack) begin
@@ -337,6 +341,7 @@ module galliwasp_tb;
     if (cycles < 2) begin
       fail($sformatf("reg_ack %0d cycles after the request rose", cycles));
     end
+    reg_cycles = cycles;
     rdata = reg_rdata;
     reg_last_rdata = reg_rdata;
     reg_rdata_valid = !write;
@@ -561,14 +566,6 @@ module galliwasp_tb;
     count = rxd_bytes.size();
     allowed_bad = packet.bad_payload_sent || packet.may_be_bad;
     if (flagged_end) begin
-      if (!allowed_bad && partner.allow_recovery && count < length) begin
-        // a payload cut when the block itself left U0: its Recovery must follow, and the bytes must be a true prefix
-        allowed_bad = 1;
-        packet.intact_bytes = length;
-        cut_pending_since = $realtime;
-        cut_pending_recoveries = partner.peer_recoveries;
-        cut_pending_id = packet.id;
-      end
       if (!allowed_bad) begin
         fail($sformatf("payload of packet %0d delivered with up_rxd_tuser after %0d of %0d bytes", packet.id, count, length));
       end
@@ -600,20 +597,6 @@ module galliwasp_tb;
     rxd_packet = null;
     rxd_bytes.delete();
   endfunction
-
-  realtime cut_pending_since = 0;
-  int cut_pending_recoveries = 0;
-  int cut_pending_id = -1;
-
-  always @(posedge core_clk) begin
-    if (cut_pending_id >= 0) begin
-      if (partner.peer_recoveries > cut_pending_recoveries) begin
-        cut_pending_id = -1;
-      end else if ($realtime - cut_pending_since > 3us) begin
-        fail($sformatf("payload of packet %0d was delivered cut, but the block did not enter Recovery", cut_pending_id));
-      end
-    end
-  end
 
   initial begin : rxd_monitor
     bit fire;
@@ -719,7 +702,7 @@ module galliwasp_tb;
     while (partner.link_state != partner.L_U0 || !partner.peer_in_u0) begin
       @(posedge core_clk);
       if ($realtime - start > limit) begin
-        fail($sformatf("link not in U0 after %0t ps, partner in %s", limit / 1ps, partner.state_name(partner.link_state)));
+        fail($sformatf("link not in U0 after %0.0f ps, partner in %s", limit / 1ps, partner.state_name(partner.link_state)));
       end
     end
     reg_read(STATUS, status);
@@ -955,6 +938,7 @@ module galliwasp_tb;
 
   task automatic run_lost_lgood();
     int sent;
+    realtime last_sent;
     bring_up();
     partner.allow_recovery = 1;
     reg_write_value(PENDING_HP_TICKS, 32'd1200);
@@ -1003,8 +987,39 @@ module galliwasp_tb;
     partner.keepalive_time = 1000ns;
     drain(10us);
     counters_expected[C_RECOVERY] += 1;
+
+    // 70,000 cycles needs the upper half of the timer, and the new period starts at the next command received
+    step = "U0 recovery period above 65,535 cycles";
+    reg_write_value(U0_RECOVERY_TICKS, 32'd70000);
+    last_sent = partner.last_lcmd_sent;
+    wait (partner.last_lcmd_sent > last_sent);
+    partner.keepalive_time = 200us;
+    sent = partner.recoveries;
+    wait ($realtime - partner.last_lcmd_sent > 69us || partner.recoveries != sent);
+    if (partner.recoveries != sent) begin
+      fail("Recovery before a U0 recovery period of 70,000 cycles");
+    end
+    wait ($realtime - partner.last_lcmd_sent > 71us || partner.recoveries != sent);
+    if (partner.recoveries != sent + 1) begin
+      fail("no Recovery 71 us after the last link command with a U0 recovery period of 70,000 cycles");
+    end
+    partner.keepalive_time = 1000ns;
+    drain(10us);
+    counters_expected[C_RECOVERY] += 1;
     reg_write_value(U0_RECOVERY_TICKS, 32'd1000000);
     partner.keepalive_time = 4000ns;
+
+    step = "pending-header timer restarted by every LGOOD";
+    sent = partner.recoveries;
+    partner.lgood_delay = 300ns;
+    for (int i = 0; i < 40; i++) begin
+      void'(queue_tx(0, 0));
+    end
+    drain(10us);
+    partner.lgood_delay = 0ns;
+    if (partner.recoveries != sent) begin
+      fail("Recovery while LGOODs kept arriving within the pending-header period");
+    end
 
     step = "LCRD out of letter order";
     sent = partner.recoveries;
@@ -1016,13 +1031,36 @@ module galliwasp_tb;
     end
     counters_expected[C_RECOVERY] += 1;
 
+    step = "LCRD with four credits held";
+    sent = partner.recoveries;
+    partner.send_extra_credit();
+    wait_time(500ns);
+    drain(10us);
+    if (partner.recoveries != sent + 1) begin
+      fail($sformatf("%0d Recovery entries after a fifth LCRD, expected 1", partner.recoveries - sent));
+    end
+    counters_expected[C_RECOVERY] += 1;
+
+    step = "LBAD before the advertisement";
+    sent = partner.recoveries;
+    partner.early_lbad = 1;
+    partner.allow_lbad = 1;
+    partner.force_recovery();
+    wait_time(1us);
+    drain(10us);
+    if (partner.recoveries != sent + 2) begin
+      fail($sformatf("%0d Recovery entries after an early LBAD, expected 2", partner.recoveries - sent));
+    end
+    counters_expected[C_RECOVERY] += 2;
+
     step = "LCRD before the advertisement";
+    sent = partner.recoveries;
     partner.early_credit = 1;
     partner.force_recovery();
     wait_time(1us);
     drain(10us);
-    if (partner.recoveries != sent + 3) begin
-      fail($sformatf("%0d Recovery entries after an early LCRD, expected 2", partner.recoveries - sent - 1));
+    if (partner.recoveries != sent + 2) begin
+      fail($sformatf("%0d Recovery entries after an early LCRD, expected 2", partner.recoveries - sent));
     end
     counters_expected[C_RECOVERY] += 2;
     check_counters();
@@ -1054,6 +1092,7 @@ module galliwasp_tb;
     sent = partner.headers_sent;
     wait_time(2us);
     accepted = partner.headers_sent - sent;
+    $display("receive header queue: %0d headers sent with up_rxh_ready low", accepted);
     // the queue holds 64, and the header presented on up_rxh may sit in an output register beside it
     if (accepted < 64 || accepted > 65 || partner.retry.size() != 0) begin
       fail($sformatf("%0d headers sent and %0d unacknowledged with up_rxh_ready low, expected 64 or 65 and 0",
@@ -1321,15 +1360,11 @@ module galliwasp_tb;
     if (rmmi_tx_burst != 0) begin
       fail("lanes in burst with the link disabled");
     end
-    // whether the training after an enable counts as an entry into Recovery is left open
     reg_write_value(CONTROL, 32'h0000_000F);
     wait_u0(5us);
     queue_both(4, 50, 0, 256);
     drain(10us);
-    reg_read(RECOVERY_COUNT, value);
-    if (value > 1) begin
-      fail($sformatf("RECOVERY_COUNT is %0d after one enable", value));
-    end
+    reg_expect(RECOVERY_COUNT, 32'd1, '1);
     reg_write_value(RECOVERY_COUNT, 32'h0);
 
     step = "decode errors in a payload";
@@ -1431,14 +1466,7 @@ module galliwasp_tb;
     bad_before = rx_bad_payloads;
     queue_both(10, 70, 200, 1024);
     wait_time(1300ns);
-    foreach (partner.retry[i]) begin
-      partner.retry[i].may_be_bad = 1;
-    end
-    foreach (partner.send_queue[i]) begin
-      if (i < 2) begin
-        partner.send_queue[i].may_be_bad = 1;
-      end
-    end
+    partner.expose_in_flight();
     @(posedge rx_wclk[2]);
     #(0.3ns);
     rx_rst_n[2] = 1'b0;
@@ -1465,8 +1493,85 @@ module galliwasp_tb;
     counters_expected[C_PAYLOAD_CRC] = int'(value);
     reg_read(SEQUENCE_ERRORS, value);
     counters_expected[C_SEQUENCE] = int'(value);
+    check_counters();
+
+    // a reset shorter than the flush handshake, released before the core side has answered it
+    for (int lane = 0; lane < 4; lane++) begin
+      step = $sformatf("short lane %0d reset", lane);
+      @(posedge rx_wclk[lane]);
+      #(0.3ns);
+      rx_rst_n[lane] = 1'b0;
+      #(1ns);
+      rx_rst_n[lane] = 1'b1;
+      wait_time(100ns);
+      wait_u0(5us);
+      exchange(2);
+      counters_expected[C_RECOVERY] += 1;
+      check_counters();
+    end
+
+    run_test_mode_resets();
     check_idle_status();
     finish();
+  endtask
+
+  // test mode takes every reset straight from its port, so a pulse that no clock edge samples changes nothing,
+  // where a synchronizer would stretch it over two edges. test_mode is static on silicon and is raised here in
+  // U0 only to reuse the link that this run has brought up.
+  task automatic run_test_mode_resets();
+    logic [31:0] value;
+    int steady_cycles;
+    int sent;
+    string names[6] = '{"core", "tx", "lane 0", "lane 1", "lane 2", "lane 3"};
+
+    step = "traffic in test mode";
+    test_mode = 1'b1;
+    exchange(4);
+    check_counters();
+
+    foreach (names[domain]) begin
+      step = $sformatf("%s reset pulse between clock edges in test mode", names[domain]);
+      reg_write_value(KEEPALIVE_TICKS, 32'd7777);
+      sent = partner.recoveries;
+      reset_glitch(domain);
+      wait_time(1us);
+      if (partner.recoveries != sent) begin
+        fail("Recovery after a reset pulse that no clock edge sampled");
+      end
+      reg_expect(KEEPALIVE_TICKS, 32'd7777, '1);
+      reg_expect(STATUS, 32'h0000_0002, 32'h0000_000F);
+      exchange(2);
+    end
+    reg_write_value(KEEPALIVE_TICKS, 32'd10000);
+    check_counters();
+
+    step = "access in the first cycle after core reset in test mode";
+    @(posedge core_clk);
+    #(drive_offset);
+    reg_access_at(1, 0, ID, '0, value);
+    steady_cycles = reg_cycles;
+    core_reset_pulse();
+    if (reg_cycles != steady_cycles) begin
+      fail($sformatf("the first access after core reset took %0d cycles against %0d, with the synchronizer bypassed",
+                     reg_cycles, steady_cycles));
+    end
+    wait_u0(5us);
+    partner.hold_tx = 0;
+    partner.allow_false_burst = 0;
+    drain(30us);
+    clear_counters();
+
+    step = "lane reset in test mode";
+    @(posedge rx_wclk[1]);
+    #(0.3ns);
+    rx_rst_n[1] = 1'b0;
+    repeat (4) @(posedge rx_wclk[1]);
+    #(0.3ns);
+    rx_rst_n[1] = 1'b1;
+    wait_time(100ns);
+    wait_u0(5us);
+    exchange(3);
+    counters_expected[C_RECOVERY] += 1;
   endtask
 
   task automatic exchange(input int count);
@@ -1476,7 +1581,9 @@ module galliwasp_tb;
 
   task automatic run_power();
     logic [31:0] status;
+    int power_recoveries;
     bring_up();
+    power_recoveries = partner.recoveries;
 
     step = "U1 by register request, woken by register";
     reg_write_value(COMMAND, 32'h0000_0003);
@@ -1551,20 +1658,44 @@ module galliwasp_tb;
     exchange(2);
 
     // a new period is only promised from the next link command that the block sends
+    step = "unanswered power request";
+    reg_write_value(PENDING_HP_TICKS, 32'd1000);
+    partner.allow_recovery = 1;
+    partner.ignore_lgo = 1;
+    reg_write_value(COMMAND, 32'h0000_0003);
+    wait_time(300ns);
+    if (partner.recoveries != power_recoveries + 6) begin
+      fail("Recovery before the pending-header period");
+    end
+    wait_time(1500ns);
+    wait_u0(5us);
+    if (partner.recoveries != power_recoveries + 7) begin
+      fail("no Recovery after an unanswered LGO_U1");
+    end
+    partner.ignore_lgo = 0;
+    partner.allow_recovery = 0;
+    reg_write_value(PENDING_HP_TICKS, 32'd3000);
+    exchange(2);
+
     step = "keep-alive from idle U0";
+    partner.check_keepalive = 0;
     reg_write_value(KEEPALIVE_TICKS, 32'd400);
     exchange(1);
     partner.peer_keepalive_time = 400ns;
     wait_time(1us);
+    partner.check_keepalive = 1;
     partner.ldn_received = 0;
     wait_time(4us);
     if (partner.ldn_received < 6) begin
       fail($sformatf("%0d keep-alive LDNs in 4 us of idle U0 with a 400-cycle period", partner.ldn_received));
     end
+    partner.check_keepalive = 0;
     reg_write_value(KEEPALIVE_TICKS, 32'd10000);
+    exchange(1);
     partner.peer_keepalive_time = 10000ns;
+    partner.check_keepalive = 1;
 
-    counters_expected[C_RECOVERY] += 6;
+    counters_expected[C_RECOVERY] += 7;
     check_idle_status();
     finish();
   endtask
@@ -1638,6 +1769,7 @@ module galliwasp_tb;
   task automatic run_review();
     ssic_packet packet;
     int accepted;
+    int low_cycles;
     bring_up();
 
     step = "a valid on each idle cycle before a region closes";
@@ -1665,6 +1797,20 @@ module galliwasp_tb;
     partner.lgood_delay = 0ns;
     partner.lcrd_delay = 0ns;
     check_idle_status();
+
+    // the BUF region closes after 16 idle cycles and lowers up_txd_tready while it is closed
+    step = "upstream readies of a closed region";
+    wait_time(500ns);
+    low_cycles = 0;
+    repeat (2000) begin
+      @(negedge core_clk);
+      if (!up_txd_tready) begin
+        low_cycles++;
+      end
+    end
+    if (low_cycles < 1000) begin
+      fail($sformatf("up_txd_tready low in only %0d of 2000 idle cycles", low_cycles));
+    end
 
     step = "one-way back-to-back 1,024-byte packets with prompt LGOOD";
     for (int i = 0; i < 12; i++) begin
@@ -1698,6 +1844,8 @@ module galliwasp_tb;
     int sent;
     int cuts;
     ssic_packet packet;
+    logic [31:0] value;
+    int training_delays[4] = '{20, 60, 100, 140};
     bring_up();
     partner.allow_recovery = 1;
     reg_write_value(CREDIT_TICKS, 32'd100000);
@@ -1790,6 +1938,32 @@ module galliwasp_tb;
     counters_expected[C_RECOVERY] += 1;
     check_counters();
 
+    // a lone reset sends the link back through Recovery in every state, training included
+    foreach (training_delays[i]) begin
+      step = $sformatf("tx reset %0d ns into a forced Recovery", training_delays[i]);
+      reg_write_value(COMMAND, 32'h0000_0020);
+      wait_time(1ns * training_delays[i]);
+      partner.allow_false_burst = 1;
+      @(posedge tx_wclk);
+      #(0.3ns);
+      tx_rst_n = 1'b0;
+      repeat (5) @(posedge tx_wclk);
+      #(0.3ns);
+      tx_rst_n = 1'b1;
+      repeat (2) @(posedge tx_wclk);
+      partner.allow_false_burst = 0;
+      wait_u0(5us);
+      exchange(2);
+      // whether a link error inside Recovery is a second entry is not settled, so one or two are taken
+      reg_read(RECOVERY_COUNT, value);
+      if (value - counters_expected[C_RECOVERY] < 1 || value - counters_expected[C_RECOVERY] > 2) begin
+        fail($sformatf("RECOVERY_COUNT rose by %0d for a tx reset inside a forced Recovery",
+                       value - counters_expected[C_RECOVERY]));
+      end
+      counters_expected[C_RECOVERY] = int'(value);
+    end
+    check_counters();
+
     step = "a symbol error in one filler symbol";
     partner.allow_recovery = 0;
     partner.allow_lbad = 1;
@@ -1815,9 +1989,27 @@ module galliwasp_tb;
     exchange(2);
     check_slip("a data word taken as filler", partner.recoveries - sent, partner.lbad_received - cuts, 1);
 
+    for (int parity = 0; parity < 2; parity++) begin
+      step = $sformatf("a filler word taken as data on lane 0 at a word count of parity %0d", parity);
+      sent = partner.recoveries;
+      cuts = partner.lbad_received;
+      partner.extra_word(0, parity);
+      void'(queue_rx(0, 0));
+      exchange(2);
+      check_slip("a filler word taken as data", partner.recoveries - sent, partner.lbad_received - cuts, 0);
+    end
+
     step = "a symbol error in a marker";
     partner.allow_recovery = 1;
     partner.error_on_marker(2);
+    reg_write_value(COMMAND, 32'h0000_0020);
+    wait_time(300ns);
+    wait_u0(5us);
+    exchange(3);
+    counters_expected[C_RECOVERY] += 1;
+
+    step = "a symbol error in the earlier marker symbol";
+    partner.error_on_marker(0, 0);
     reg_write_value(COMMAND, 32'h0000_0020);
     wait_time(300ns);
     wait_u0(5us);
@@ -1827,7 +2019,6 @@ module galliwasp_tb;
     finish();
   endtask
 
-  // each slip costs one retry of the header it hit and flags the symbols of one set
   // the set read at a realignment is flagged, 8 symbols, and only a header whose content the slip damaged is retried
   task automatic check_slip(input string kind, input int recoveries, input int lbads, input int expected_lbads);
     string state;
@@ -1842,12 +2033,56 @@ module galliwasp_tb;
     check_counters();
   endtask
 
+  // clock edges, to place a reset pulse that no flop samples
+  realtime last_edge_core = 0;
+  realtime last_edge_tx = 0;
+  realtime last_edge_rx[4] = '{0, 0, 0, 0};
+
+  always @(posedge core_clk) last_edge_core = $realtime;
+  always @(posedge tx_wclk) last_edge_tx = $realtime;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_rx_edge
+    always @(posedge rx_wclk[lane]) last_edge_rx[lane] = $realtime;
+  end
+
+  // a pulse of 0.3 ns at least 0.1 ns clear of every core_clk, tx_wclk and rx_wclk edge
+  task automatic reset_glitch(input int domain);
+    realtime start;
+    realtime next_tx;
+    realtime next_rx;
+    bit clear;
+    clear = 0;
+    while (!clear) begin
+      @(posedge core_clk);
+      #(0.1ns);
+      start = $realtime;
+      next_tx = last_edge_tx + tx_period;
+      clear = next_tx > start + 0.4ns;
+      for (int lane = 0; lane < 4; lane++) begin
+        next_rx = last_edge_rx[lane] + rx_period;
+        clear = clear && next_rx > start + 0.4ns;
+      end
+    end
+    case (domain)
+      0: core_rst_n = 1'b0;
+      1: tx_rst_n = 1'b0;
+      default: rx_rst_n[domain - 2] = 1'b0;
+    endcase
+    #(0.3ns);
+    core_rst_n = 1'b1;
+    tx_rst_n = 1'b1;
+    rx_rst_n = 4'b1111;
+    if (last_edge_core > start || last_edge_tx > start || last_edge_rx[0] > start || last_edge_rx[1] > start
+        || last_edge_rx[2] > start || last_edge_rx[3] > start) begin
+      fail("a clock edge fell inside the reset pulse");
+    end
+  endtask
+
   // watchdog
   initial begin
     realtime limit;
     limit = 150us;
     #(limit);
-    fail($sformatf("watchdog after %0t ps", limit / 1ps));
+    fail($sformatf("watchdog after %0.0f ps", limit / 1ps));
   end
 
   initial begin

@@ -32,6 +32,8 @@ module ssic_partner
   int wake_words = 4;
   int prepare_min = 3;
   int prepare_max = 12;
+  int ready_fall_max = 3;
+  int marker_delay = 3;
   int advertise_limit = 4;
   int skew[4] = '{0, 0, 0, 0};
   realtime drive_delay = 0.5ns;
@@ -59,6 +61,9 @@ module ssic_partner
   int drop_header = 0;
   int recover_in_payload = 0;
   bit early_credit = 0;
+  bit check_keepalive = 1;
+  bit early_lbad = 0;
+  bit ignore_lgo = 0;
   int hibernate_words = 8;
   int corrupt_rx_header = 0;
 
@@ -91,12 +96,12 @@ module ssic_partner
   bit peer_in_u0 = 0;
 
   function automatic void fail(input string message);
-    $display("BENCH FAIL %s at %0t ps: %s", name, $realtime / 1ps, message);
+    $display("BENCH FAIL %s at %0.0f ps: %s", name, $realtime / 1ps, message);
     $fatal(1);
   endfunction
 
   function automatic void note(input string message);
-    $display("%0t ps %s: %s", $realtime / 1ps, name, message);
+    $display("%0.0f ps %s: %s", $realtime / 1ps, name, message);
   endfunction
 
   function automatic string state_name(input link_state_t state);
@@ -144,6 +149,7 @@ module ssic_partner
   int ts_run = 0;
   int ts2_run = 0;
   int ts2_sent = 0;
+  bit ts2_seen = 0;
   int peer_ts_gear = 0;
   bit tolerate_ts2 = 0;
   realtime training_since = 0;
@@ -168,7 +174,10 @@ module ssic_partner
   int frame_flag_first = -1;
   int frame_flag_last = -1;
   int extra_word_lane = -1;
+  int extra_word_parity = -1;
   int frame_extra_lane = -1;
+  int frame_extra_parity = -1;
+  int burst_words = 0;
   ssic_packet frame_packet;
   bit frame_is_packet = 0;
 
@@ -188,6 +197,7 @@ module ssic_partner
   int filler_error_lane = -1;
   logic [1:0] filler_error_flags = 2'b00;
   int marker_error_lane = -1;
+  int marker_error_slot = 1;
   realtime mark_time[8];
   bit mark_valid[8];
 
@@ -218,6 +228,7 @@ module ssic_partner
     ts_run = 0;
     ts2_run = 0;
     ts2_sent = 0;
+    ts2_seen = 0;
     tolerate_ts2 = 0;
     peer_in_u0 = 0;
     training_since = $realtime;
@@ -283,6 +294,11 @@ module ssic_partner
     credit_letter_out = 0;
     credits_out = 0;
     advertised = 4 - credits_held;
+
+    if (early_lbad) begin
+      early_lbad = 0;
+      queue_lcmd(lcmd_value(LC_LBAD, 4'd0), 0, 0ns);
+    end
 
     // one credit sent ahead of the advertisement, in letter order, so only the early arrival is wrong
     if (early_credit && advertised > 0) begin
@@ -416,6 +432,7 @@ module ssic_partner
     frame_flag_first = -1;
     frame_flag_last = -1;
     frame_extra_lane = extra_word_lane;
+    frame_extra_parity = extra_word_parity;
     extra_word_lane = -1;
     if (lose_word_lane >= 0) begin
       frame_lose_set = 1;
@@ -520,7 +537,9 @@ module ssic_partner
       end else begin
         if (ts_run >= 8) begin
           push_ts_frame(TS2_ID, target_gear);
-          ts2_sent++;
+          if (ts2_seen) begin
+            ts2_sent++;
+          end
         end else begin
           push_ts_frame(TS1_ID, target_gear);
         end
@@ -702,17 +721,19 @@ module ssic_partner
         end else begin
           put_word(index, 1'b1, COM, COM, 2'b11);
           if (marker_error_lane >= 0) begin
-            ring_data[index][marker_error_lane][15:8] = 8'hA7;
-            ring_ctrl[index][marker_error_lane][1] = 1'b0;
-            ring_err[index][marker_error_lane] = 2'b10;
+            ring_data[index][marker_error_lane][8*marker_error_slot +: 8] = 8'hA7;
+            ring_ctrl[index][marker_error_lane][marker_error_slot] = 1'b0;
+            ring_err[index][marker_error_lane] = marker_error_slot == 0 ? 2'b01 : 2'b10;
             marker_error_lane = -1;
           end
+          burst_words = 0;
           framer = F_ON;
           tx_lfsr = 16'hFFFF;
         end
       end
 
       default: begin
+        burst_words++;
         if (cut_now) begin
           cut_now = 0;
           put_word(index, 1'b0, 8'h00, 8'h00, 2'b00);
@@ -721,12 +742,15 @@ module ssic_partner
         end else if (filler_percent > 0 && $urandom_range(0, 99) < filler_percent && frame.size() > 0) begin
           put_word(index, 1'b1, FLR, FLR, 2'b11);
         end else if (frame_extra_lane >= 0 && frame_is_packet && frame_set == 1 && frame.size() > 0) begin
-          // a filler word with both symbols corrupted, which that lane can only take as data
+          // a filler word with both symbols corrupted, which that lane can only take as data, placed on a word
+          // count of the parity asked for after one plain filler word where needed
           put_word(index, 1'b1, FLR, FLR, 2'b11);
-          ring_data[index][frame_extra_lane] = 16'h5A5A;
-          ring_ctrl[index][frame_extra_lane] = 2'b00;
-          ring_err[index][frame_extra_lane] = 2'b11;
-          frame_extra_lane = -1;
+          if (frame_extra_parity < 0 || burst_words % 2 == frame_extra_parity) begin
+            ring_data[index][frame_extra_lane] = 16'h5A5A;
+            ring_ctrl[index][frame_extra_lane] = 2'b00;
+            ring_err[index][frame_extra_lane] = 2'b11;
+            frame_extra_lane = -1;
+          end
         end else if (next_set(symbols, mark, lose_lane, flagged)) begin
           ring_burst[index] = 1'b1;
           ring_mark[index] = mark;
@@ -840,6 +864,8 @@ module ssic_partner
   logic [3:0] ready_next = 4'b0000;
   longint rx_word_index = 0;
   longint ready_index = 0;
+  longint ready_low_index = 0;
+  int ready_fall[4];
 
   typedef enum int {W_OFF, W_LEAD, W_ON} rx_word_state_t;
   rx_word_state_t rx_word_state = W_OFF;
@@ -847,6 +873,7 @@ module ssic_partner
   logic rx_burst_last = 0;
   logic rx_hibern8_last = 0;
   logic [1:0] rx_gear_last = 2'd3;
+  bit rx_gear_known = 0;
   realtime rx_last_edge = 0;
   realtime rx_launch = 0;
 
@@ -859,6 +886,7 @@ module ssic_partner
   realtime rx_frame_launch = 0;
   ssic_packet rx_packet;
   bit rx_discard_payload = 0;
+  bit rx_truncated = 0;
   symbol_t rx_ts_first[4];
 
   function automatic bit beat_is(input symbol_t beat[4], input logic [7:0] control);
@@ -883,7 +911,27 @@ module ssic_partner
     fail($sformatf("peer framing: %s (beat %0d of the set, state %0d)", message, beat_position, parse_state));
   endfunction
 
+  // a frame that the peer ends at Recovery closes with an all-zero beat, and its burst then drains
+  function automatic void truncate(input string what);
+    if (trace) begin
+      note($sformatf("%s ended by an all-zero beat", what));
+    end
+    if (parse_state == R_SDP || parse_state == R_END) begin
+      frame_cut();
+    end
+    parse_state = R_FRAME;
+    need_idle = 0;
+    rx_truncated = 1;
+  endfunction
+
   function automatic void parse_beat(input symbol_t beat[4]);
+    if (rx_truncated) begin
+      if (!beat_is_idle(beat)) begin
+        protocol_error("a beat other than logical idle after a frame ended by an all-zero beat");
+      end
+      beat_position = 1 - beat_position;
+      return;
+    end
     case (parse_state)
       R_FRAME: begin
         if (need_idle) begin
@@ -922,6 +970,11 @@ module ssic_partner
       end
 
       R_SDP: begin
+        if (beat_is_idle(beat)) begin
+          truncate("data packet header");
+          beat_position = 1 - beat_position;
+          return;
+        end
         if (!beat_is(beat, SDP)) begin
           protocol_error("data packet header not followed by SDP");
         end
@@ -953,6 +1006,10 @@ module ssic_partner
           payload_done(0);
         end else if (beat_is(beat, EDB)) begin
           payload_done(1);
+        end else if (beat_is_idle(beat)) begin
+          truncate("payload");
+          beat_position = 1 - beat_position;
+          return;
         end else begin
           protocol_error("payload not closed by END");
         end
@@ -968,7 +1025,9 @@ module ssic_partner
         first = {beat[1][7:0], beat[0][7:0]};
         second = {beat[3][7:0], beat[2][7:0]};
         frame_ended();
-        if (check11(first)) begin
+        if (beat_is_idle(beat)) begin
+          truncate("link command");
+        end else if (check11(first)) begin
           receive_lcmd(first[10:0], 1);
         end else if (check11(second)) begin
           receive_lcmd(second[10:0], 1);
@@ -1030,6 +1089,11 @@ module ssic_partner
       return;
     end
     if (ignore_headers) begin
+      return;
+    end
+    if (!good && crc == 16'h0000 && control_word == 16'h0000) begin
+      parse_state = R_FRAME;
+      truncate("header");
       return;
     end
     if (!good) begin
@@ -1172,14 +1236,6 @@ module ssic_partner
       if (!allow_recovery) begin
         fail("training set received in U0");
       end
-      // the peer left U0 earlier than this, so any unacknowledged payload may have been cut there
-      foreach (retry[i]) begin
-        if (!retry[i].may_be_bad) begin
-          retry[i].may_be_bad = 1;
-          retry[i].intact_bytes = retry[i].length();
-          retry[i].exact_bytes = -1;
-        end
-      end
       enter_recovery("training set received in U0");
     end
     if (link_state != L_RECOVERY) begin
@@ -1187,6 +1243,7 @@ module ssic_partner
     end
     ts_run++;
     ts2_run = ts2 ? ts2_run + 1 : 0;
+    ts2_seen = ts2_seen || ts2;
   endfunction
 
   function automatic void receive_lcmd(input logic [10:0] value, input bit live);
@@ -1263,7 +1320,9 @@ module ssic_partner
         if (pm_state != P_NONE) begin
           fail("LGO during a power handshake");
         end
-        if (accept_lgo) begin
+        if (ignore_lgo) begin
+          note($sformatf("LGO_U%0d left unanswered", subtype));
+        end else if (accept_lgo) begin
           queue_lcmd(lcmd_value(LC_LAU, 4'd0), 0, 0ns);
           pm_state = P_WAIT_LPMA;
           pm_target = int'(subtype);
@@ -1296,8 +1355,9 @@ module ssic_partner
 
       LC_LUP, LC_LDN: begin
         ldn_received++;
-        if (live && peer_in_u0 && previous_lcmd > 0 && $realtime - previous_lcmd < 0.9 * peer_keepalive_time) begin
-          fail($sformatf("keep-alive %s %0t ps after the previous link command", lcmd_name(value),
+        if (live && peer_in_u0 && check_keepalive && previous_lcmd > 0
+            && $realtime - previous_lcmd < 0.9 * peer_keepalive_time) begin
+          fail($sformatf("keep-alive %s %0.0f ps after the previous link command", lcmd_name(value),
                          ($realtime - previous_lcmd) / 1ps));
         end
       end
@@ -1371,7 +1431,7 @@ module ssic_partner
     if (rx_enabled) begin
       receive_word();
     end else begin
-      rx_gear_last = rx_gear;
+      rx_gear_known = 0;
       ready_next = 4'b0000;
     end
     #(drive_delay);
@@ -1409,12 +1469,19 @@ module ssic_partner
       end
     end
     rx_hibern8_last = hibern8;
-    if (rx_gear != rx_gear_last && !hibern8) begin
+    // compare enabled words only, because the last word before rx_enabled can be
+    // sampled on the same edge that first resets rmmi_tx_gear
+    if (rx_gear_known && rx_gear != rx_gear_last && !hibern8) begin
       fail($sformatf("gear changed from %0d to %0d outside hibernate", rx_gear_last, rx_gear));
     end
     rx_gear_last = rx_gear;
+    rx_gear_known = 1;
 
     if (burst && !rx_burst_last) begin
+      if (phy_ready != 4'b0000 || rx_word_index < ready_low_index + 2) begin
+        fail($sformatf("burst started while the PHY ready was high (ready %b, low since word %0d, burst at word %0d)",
+                       phy_ready, ready_low_index, rx_word_index));
+      end
       rx_word_state = W_LEAD;
       for (int lane = 0; lane < 4; lane++) begin
         prepare_count[lane] = 0;
@@ -1425,8 +1492,19 @@ module ssic_partner
       end
     end
 
+    // each PHY lowers its ready a few words after the burst ends
     if (!burst) begin
-      ready_next = 4'b0000;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (rx_burst_last) begin
+          ready_fall[lane] = $urandom_range(0, ready_fall_max);
+        end
+        if (ready_next[lane] && ready_fall[lane] == 0) begin
+          ready_next[lane] = 1'b0;
+          ready_low_index = rx_word_index;
+        end else if (ready_fall[lane] > 0) begin
+          ready_fall[lane]--;
+        end
+      end
     end
     if (burst && rx_word_state == W_LEAD) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -1479,8 +1557,14 @@ module ssic_partner
               fail($sformatf("MK0 before the PHY was ready (ready %b since word %0d, MK0 at word %0d)", phy_ready,
                              ready_index, rx_word_index));
             end
+            // two edges after the last ready rose, seen here one word later
+            if (marker_delay > 0 && rx_word_index != ready_index + marker_delay) begin
+              fail($sformatf("MK0 at word %0d, expected at word %0d (ready since word %0d)", rx_word_index,
+                             ready_index + marker_delay, ready_index));
+            end
             rx_word_state = W_ON;
             rx_lfsr = 16'hFFFF;
+            rx_truncated = 0;
             parse_state = R_FRAME;
             beat_position = 0;
             need_idle = 0;
@@ -1541,8 +1625,8 @@ module ssic_partner
       end
       enter_recovery("credit timer");
     end
-    if (link_state == L_U0 && peer_in_u0 && $realtime - last_lcmd_received > peer_keepalive_time + 1000ns) begin
-      fail($sformatf("no link command received for %0t ps", ($realtime - last_lcmd_received) / 1ps));
+    if (link_state == L_U0 && peer_in_u0 && check_keepalive && $realtime - last_lcmd_received > peer_keepalive_time + 1000ns) begin
+      fail($sformatf("no link command received for %0.0f ps", ($realtime - last_lcmd_received) / 1ps));
     end
   end
 
@@ -1764,6 +1848,27 @@ module ssic_partner
     queue_lcmd(value, fault, 0ns);
   endfunction
 
+  // packets that a fault at the peer's receiver may damage: any delivered byte may be wrong
+  function automatic void expose_in_flight();
+    ssic_packet packets[$];
+    packets = retry;
+    if (frame_is_packet && frame_packet != null) begin
+      packets.push_back(frame_packet);
+    end
+    for (int i = 0; i < send_queue.size() && i < 2; i++) begin
+      packets.push_back(send_queue[i]);
+    end
+    foreach (packets[i]) begin
+      packets[i].may_be_bad = 1;
+      packets[i].intact_bytes = 0;
+      packets[i].exact_bytes = -1;
+    end
+  endfunction
+
+  function automatic void send_extra_credit();
+    queue_credit(0ns);
+  endfunction
+
   function automatic void send_credit_out_of_order();
     queue_lcmd(lcmd_value(LC_LCRD, 4'((credit_letter_out + 1) % 4)), 0, 0ns);
   endfunction
@@ -1790,16 +1895,18 @@ module ssic_partner
     filler_error_flags = flags;
   endfunction
 
-  function automatic void error_on_marker(input int lane);
+  function automatic void error_on_marker(input int lane, input int slot = 1);
     marker_error_lane = lane;
+    marker_error_slot = slot;
   endfunction
 
   function automatic void lose_word(input int lane);
     lose_word_lane = lane;
   endfunction
 
-  function automatic void extra_word(input int lane);
+  function automatic void extra_word(input int lane, input int parity = -1);
     extra_word_lane = lane;
+    extra_word_parity = parity;
   endfunction
 
   function automatic bit idle();
