@@ -42,24 +42,26 @@ set_load 4 [all_outputs]
 # the register port's neighbour is far away, so its outputs see about 30 um of wire before a repeater
 set_load 6 [get_ports {reg_rdata[*] reg_ack}]
 
-# the functional port budgets are kept, which leaves them loose at 10 ns
+# the functional port budgets are kept, which leaves them loose at 10 ns.
+# The RMMI budgets count from the mean clock arrival here, because the specification's pin timing covers
+# the functional mode only, and the scan shift budgets are held against the mean.
 
-# RMMI receive, from the rx_wclk pin of each lane
+# RMMI receive, from the mean rx_wclk arrival of each lane
 foreach lane {0 1 2 3} {
   set rmmi_rx [get_ports [list rmmi_rx_data${lane}\[*\] rmmi_rx_ctrl${lane}\[*\] rmmi_rx_err${lane}\[*\] rmmi_rx_burst${lane}]]
-  set_input_delay -clock rx_wclk$lane -max 1400 $rmmi_rx
-  set_input_delay -clock rx_wclk$lane -min 0 $rmmi_rx
+  set lane_mean [at_mean_arrival rx_wclk$lane]
+  set_input_delay {*}$lane_mean -max 1400 $rmmi_rx
+  set_input_delay {*}$lane_mean -min 0 $rmmi_rx
 }
 
-# RMMI transmit and gear, to the tx_wclk pin
+# RMMI transmit, gear and PHY ready, from the mean tx_wclk arrival
+set tx_mean [at_mean_arrival tx_wclk]
 set rmmi_tx [get_ports rmmi_tx_* -filter "direction == output"]
-set_output_delay -clock tx_wclk -max 1550 $rmmi_tx
-set_output_delay -clock tx_wclk -min 0 $rmmi_tx
-
-# PHY ready inputs, from the tx_wclk pin
+set_output_delay {*}$tx_mean -max 1550 $rmmi_tx
+set_output_delay {*}$tx_mean -min 0 $rmmi_tx
 set rmmi_ready [get_ports rmmi_tx_ready*]
-set_input_delay -clock tx_wclk -max 1400 $rmmi_ready
-set_input_delay -clock tx_wclk -min 0 $rmmi_ready
+set_input_delay {*}$tx_mean -max 1400 $rmmi_ready
+set_input_delay {*}$tx_mean -min 0 $rmmi_ready
 
 # upstream channels, from the mean core_clk arrival
 set core_mean [at_mean_arrival core_clk]

@@ -53,7 +53,26 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # clock tree
+# the trunk script builds every root named after -clk_nets, and stops the stage if a net that drives
+# clock sinks is missing from the list, because the tree builder leaves unlisted nets unbuffered
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_trunk.tcl
+export CTS_ARGS = -clk_nets {core_clk_rx_tap core_clk_tx_tap core_clk_buf_tap core_clk_sm_tap \
+  tx_wclk_free_tap tx_wclk_lane0_tap tx_wclk_lane1_tap tx_wclk_lane2_tap tx_wclk_lane3_tap \
+  rx_wclk0_tap rx_wclk1_tap rx_wclk2_tap rx_wclk3_tap} \
+  -sink_clustering_enable
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/func.sdc
+# a margin of 15 ps triples the hold cells after the tree (about 4,500 against 1,500 at 5 ps), nearly all on
+# scan shift paths, but the first routed pass still missed hold at the fast corner by 13 ps with it, so the
+# margin stays until the routed correlation is known
 export HOLD_SLACK_MARGIN = 15
+
+# global route
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
