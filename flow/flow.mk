@@ -3,7 +3,7 @@ FLOW_WORK := $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(FLOW_VARIANT)
 FLOW_CORES := 4
-ROUTE_CORES := 8
+ROUTE_CORES := 12
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
