@@ -242,7 +242,7 @@ Unmapped addresses read 0 and ignore writes.
    * - 0x0C
      - STATUS
      - RO
-     - 0
+     - 0x31
      - [3:0] link state, [5:4] gear, [9:6] receive lanes in burst, [12:10]
        transmit credits held, [15:13] receive credits outstanding, [16]
        deskew aligned, [17] replay in progress
@@ -346,3 +346,10 @@ LANE_ERRORS can rise by up to four in one cycle.
 A clear and events in the same cycle leave the counter at the number of those
 events (1 for every counter but LANE_ERRORS).
 A COMMAND write in the same cycle as a link event is taken after the event.
+A power request, wake or forced Recovery written in the cycle in which a link
+event takes U0 into Recovery is dropped without a count, and STATUS and
+RECOVERY_COUNT show the Recovery that the event caused.
+A link error while the link is already in Recovery is not a new entry and is
+not counted.
+STATUS reads 0x31 after a core reset, because the link trains at gear 3 as
+soon as the reset ends.

@@ -701,6 +701,8 @@ It sends the LGOOD of an accepted header before any LCRD that the acceptance
 allows.
 Neither the 64-entry queue nor the four receive payload buffers can then
 overflow while the upstream side holds ready low.
+With ``up_rxh_ready`` held low the block holds up to 65 received headers, 64
+in the queue and one in the output register of the receive header channel.
 
 Four credits cover four data packets in flight.
 In sustained traffic a data packet leaves every 459.9 ns (section Latency and
