@@ -25,6 +25,9 @@ include tests/fourstate/fourstate.mk
 ci: model-check bench place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 	$(FLOOR_CHECK)
+	$(MAKE) --no-print-directory four-state four-state-selftest
+	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_ODB=$(PLACED_ODB) SCAN_NETLIST=
+	$(MAKE) --no-print-directory cell-report cell-report-selftest CELL_REPORT_DBS="$(FLOORPLAN_ODB) $(PLACED_ODB)"
 
 # the whole run and the project's own checks; each runs even when another fails
 signoff: $(FINAL_GDS)
