@@ -38,16 +38,17 @@ proc net_loads {net} {
 }
 
 # a clock buffer at a point, driving the given loads of a net (all of them if none are given).
-# insert_buffer numbers the names it is given, so both are set again afterwards.
+# insert_buffer numbers the names it is given, so both are set again afterwards. The buffer takes the
+# net's name with _buf added, because a netlist can't give a cell and a wire the same name.
 proc clock_buffer {name output net_name loads x y} {
   set block [ord::get_db_block]
-  set arguments [list -buffer_cell BUFx12f_ASAP7_75t_L -net $net_name -location [list $x $y] -buffer_name $name -net_name $output]
+  set arguments [list -buffer_cell BUFx12f_ASAP7_75t_L -net $net_name -location [list $x $y] -buffer_name ${name}_buf -net_name $output]
   if {[llength $loads]} {
     set pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
     lappend arguments -load_pins $pins
   }
   set buffer [$block findInst [get_full_name [insert_buffer {*}$arguments]]]
-  $buffer rename $name
+  $buffer rename ${name}_buf
   # the tree builder skips a root net whose driver it takes for one of its own timing buffers (CTS-0105)
   $buffer setSourceType NETLIST
   set net [[$buffer findITerm Y] getNet]

@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
 
   # built in odb, because insert_buffer stops on the parasitics of a net changed outside the resizer
   set name core_clk_macro$macro_index
-  set driver [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set driver [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buf]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$driver findITerm A] connect $parent
@@ -81,7 +81,7 @@ foreach inst [$block getInsts] {
 proc branch_arrivals {tap} {
   set earliest 1e9
   set latest -1e9
-  set pending [list [[[[ord::get_db_block] findInst $tap] findITerm Y] getNet]]
+  set pending [list [[[[ord::get_db_block] findInst ${tap}_buf] findITerm Y] getNet]]
   while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach iterm [$net getITerms] {
@@ -131,7 +131,7 @@ foreach {clock taps} {
       set delay [[ord::get_db_block] findInst [lindex $previous 1]]
       set output [[$delay findITerm Y] getNet]
       set input [[$delay findITerm A] getNet]
-      set tap_pin [[[ord::get_db_block] findInst [lindex $previous 2]] findITerm A]
+      set tap_pin [[[ord::get_db_block] findInst [lindex $previous 2]_buf] findITerm A]
       $tap_pin disconnect
       odb::dbInst_destroy $delay
       odb::dbNet_destroy $output
@@ -143,10 +143,10 @@ foreach {clock taps} {
     if {$earliest_tap eq $latest_tap || $added >= 8} {
       break
     }
-    set tap_inst [[ord::get_db_block] findInst $earliest_tap]
+    set tap_inst [[ord::get_db_block] findInst ${earliest_tap}_buf]
     set location [lmap value [$tap_inst getLocation] {ord::dbu_to_microns $value}]
-    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $earliest_tap/A] -location $location \
-      -buffer_name ${earliest_tap}_delay -net_name ${earliest_tap}_delay]
+    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins ${earliest_tap}_buf/A] -location $location \
+      -buffer_name ${earliest_tap}_delay_buf -net_name ${earliest_tap}_delay]
     set delay [[ord::get_db_block] findInst [get_full_name $delay]]
     [[$delay findITerm Y] getNet] setSigType CLOCK
     set previous [list $spread [$delay getName] $earliest_tap]
@@ -166,3 +166,10 @@ unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
+
+# a netlist can't give a cell and a wire the same name, and the sign-off reads the netlist
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    utl::error FLW 968 "instance [$inst getName] has the name of a net"
+  }
+}
