@@ -84,6 +84,11 @@ synchronous reset reaches every framer flop.
 ``test_mode`` forces every clock gate open and bypasses the reset
 synchronizers (the raw port drives the synchronized reset).
 No port accepts a transfer while the logic behind it is in reset.
+At power-up every reset must be held for at least 16 cycles of the slowest
+clock (55 ns at gear 3) with all clocks running, so that the synchronizers
+between the domains hold settled values when the resets end.
+The transmit gear register follows the synchronized gear even in reset, so a
+shorter reset can let an unsettled gear reach ``rmmi_tx_gear``.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -1839,3 +1844,15 @@ A later synthesis at EB_DEPTH 24, after the lane word counts were added,
 counted 38,639 cells (35,453 without buffers and ties).
 That placement has a die of 158.80 x 106.59 um with the core filled to 56%,
 against the 165 x 110 um estimated above.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3ec1327, the last change to a file under ``rtl/``.
+Its synthesis at EB_DEPTH 24 counts 38,772 cells (35,525 without buffers and
+ties, 12 of them macros), and CORE_UTILIZATION 56 gives a die of 158.423 x
+106.341 um with a core of 156.222 x 103.950 um at 1.08 um from each edge.
+The floorplan database is filled to 56.9% with taps, scan flops and clock
+gates counted.
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and is recorded in the run that made it.

@@ -41,3 +41,11 @@ routing.
      - 0.193
      - not routed
      - 9,156 in a 158.80 x 106.59 um die
+   * - pass1_stock_tree
+     - GDS and sign-off of layout and timing (stock tree, RTL of b462d25)
+     - +6.0 (sign-off, slow corner)
+     - 0
+     - -13.2 (sign-off, fast corner)
+     - routing 0
+     - 97 (M6.W.2 and V7.M7.EN.1, in the grid)
+     - 6,700 cells in a 158.55 x 106.43 um die

@@ -767,8 +767,9 @@ module galliwasp_tb;
     end
   endtask
 
+  // resets are held for 16 cycles of the slowest clock at power-up, as the specification asks
   task automatic release_resets();
-    #(5ns);
+    #(60ns);
     partner.rx_enabled = 1;
     tx_rst_n = 1'b1;
     rx_rst_n = 4'b1111;
@@ -1210,7 +1211,7 @@ module galliwasp_tb;
     int sweep[$];
 
     step = "access in the first cycle after core reset";
-    #(5ns);
+    #(60ns);
     partner.rx_enabled = 1;
     tx_rst_n = 1'b1;
     rx_rst_n = 4'b1111;
