@@ -17,6 +17,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 include flow/flow.mk
+include flow/eco.mk
 include flow/clock_plan.mk
 include tests/scan/scan.mk
 include tests/fourstate/fourstate.mk

@@ -49,3 +49,11 @@ routing.
      - routing 0
      - 97 (M6.W.2 and V7.M7.EN.1, in the grid)
      - 6,700 cells in a 158.55 x 106.43 um die
+   * - eco_trial_pass1
+     - ECO on pass1 (hold, slew)
+     - -40.8 (sign-off, slow corner)
+     - not measured
+     - +9.0 (sign-off, fast corner)
+     - routing 0
+     - 96 (the grid's, unchanged)
+     - 248 cells added
