@@ -134,3 +134,8 @@ cell-report-selftest:
 	@if CELL_REPORT_DBS=build/no_such.odb CELL_REPORT_FILE=/dev/null openroad -no_init -exit -threads 1 flow/cell_report.tcl > /dev/null 2>&1; then \
 	  echo "cell report self-test: a missing database passed"; exit 1; fi
 	@echo "cell report self-test: a missing database was caught"
+
+# the final report's picture of the routed design, scaled for the run records
+.PHONY: routed-picture
+routed-picture: $(FINAL_ODB)
+	convert $(FLOW_WORK)/reports/asap7/galliwasp/$(FLOW_VARIANT)/final_all.webp.png -resize 1000x -colors 64 runs/galliwasp_routed.png
