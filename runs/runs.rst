@@ -57,3 +57,11 @@ routing.
      - routing 0
      - 96 (the grid's, unchanged)
      - 248 cells added
+   * - signoff_trunk
+     - GDS and the whole sign-off, planned trunk, RTL freeze 3ec1327
+     - +13.8 (sign-off, slow corner)
+     - 0
+     - +6.5 (sign-off, fast corner)
+     - routing 0
+     - 12 (M4.W.3 on the trunk wires)
+     - 6,654 cells in a 158.42 x 106.34 um die

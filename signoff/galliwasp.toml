@@ -148,3 +148,41 @@ reason = "the payload's byte count comes from the header's length field, so the 
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are 32 bits wide at byte addresses, and the two low address bits are ignored"
+
+# counters widened by synthesis
+[[retimed]]
+registers = [
+  "register_port.counter[*]", "register_port.counter_event[*]"
+]
+reason = "synthesis joins the write ports of the counter array and widens it by four (opt_mem_widen), so the netlist's counter[W][16*i+j] holds the RTL's counter[4*W+i][j] and a pairing by name compares different counters"
+
+# duplicate registers merged by synthesis
+[[retimed]]
+registers = [
+  "transmit_payload[*].buffer.macro_write_address", "transmit_payload[*].buffer.macro_write_data", "transmit_payload[*].buffer.macro_read_address",
+  "receive_payload[*].buffer.macro_write_address", "receive_payload[*].buffer.macro_write_data", "receive_payload[*].buffer.macro_read_address",
+  "transmit_queue[*].half.macro_write_address", "transmit_queue[*].half.macro_write_enable", "transmit_queue[*].half.macro_read_address",
+  "transmit_queue[*].half.macro_read_enable", "transmit_queue[*].half.read_done", "receive_queue[*].half.macro_write_address",
+  "receive_queue[*].half.macro_write_enable", "receive_queue[*].half.macro_read_address", "receive_queue[*].half.macro_read_enable",
+  "receive_queue[*].half.read_done", "link_tx.header_word[1][16]", "link_tx.header_word[1][17]",
+  "link_tx.header_word[1][18]", "link_tx.header_word[1][19]", "link_tx.header_word[1][20]",
+  "link_tx.header_word[1][21]", "link_tx.header_word[1][22]", "link_tx.header_word[1][23]",
+  "link_tx.header_word[1][24]", "link_tx.header_word[1][25]", "link_tx.header_word[1][26]",
+  "link_tx.header_length", "link_tx.txq_read_address", "captured_sequence",
+  "link_tx.control_word[0]", "link_tx.control_word[11]", "link_tx.control_word[13]",
+  "link_tx.control_word[14]", "link_tx.training_id", "link_tx.tx_beat_k",
+  "link_tx.lbad_ack", "count_lbad_sent", "link_rx.link_error",
+  "count_sequence", "fifo_entry[36]", "fifo_entry[37]",
+  "fifo_entry[76]", "fifo_entry[77]", "striper.early_k",
+  "scrambler.scrambled_k", "tx_fifo.lane[*].storage[*][16]", "tx_fifo.lane[*].storage[*][17]",
+  "tx_fifo.write_count[3]", "tx_fifo.write_gray[3]", "tx_fifo.read_count[3]",
+  "tx_fifo.read_gray[3]", "tx_fifo.freed_count[3]", "tx_fifo.freed_gray[3]"
+]
+reason = "the payload buffers share their address and write data registers, the queue halves their address and enable registers, and each other register listed loads the same value as a partner, so synthesis keeps one flip-flop of each set (opt_merge). Which copy it keeps can change from run to run, so every copy is listed."
+
+# read indexes copied into memory read ports
+[[retimed]]
+registers = [
+  "link_tx.fifo_read_index", "link_tx.stage2_read_index", "link_tx.slot_timer"
+]
+reason = "synthesis copies each of these indexes into the read port of the memory it addresses (memory_dff), so the netlist holds five unnamed flip-flops that duplicate them"
