@@ -148,11 +148,20 @@ dict for {clock chains} $chains_of {
   for {set piece 0} {$piece < $pieces} {incr piece} {
     set chain [lindex $chains $piece]
     set end [expr {($piece + 1) * $count / $pieces}]
-    set net [[port_net $block "scan_in\[$chain\]"] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-      [$block findBTerm "scan_in\[$chain\]"] connect $net
+    set port_net [[port_net $block "scan_in\[$chain\]"] getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      [$block findBTerm "scan_in\[$chain\]"] connect $port_net
     }
+
+    # scan input buffer beside the first flop, so that no port meets a flop directly
+    set first [lindex $ordered $start 2 0]
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set driver [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+    [$driver findITerm A] connect $port_net
+    [$driver findITerm Y] connect $net
+    $driver setLocation {*}[$first getLocation]
+    $driver setPlacementStatus PLACED
     set length 0
     foreach unit [lrange $ordered $start [expr {$end - 1}]] {
       foreach inst [lindex $unit 2] {
