@@ -114,3 +114,24 @@ The project's own checks on the same database all passed.
 
 The ECO stage was not applied, because the sign-off found no timing or slew
 miss.
+
+Open list check
+---------------
+
+With the open list cut to the three misses and the two rows on the planned
+size, the sign-off ran again on the same database with every check but the
+bench, coverage, mutants, gate-level bench and RTL comparison
+(``--only lock,design,size,structure,equiv,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,frozen``)::
+
+    SIGNOFF PARTIAL galliwasp (not signed off): 20 passed; open: drc, electrical; not applicable: frozen, antenna
+
+RTL comparison with the retimed registers listed
+------------------------------------------------
+
+With the merged, widened and copied registers listed under ``[[retimed]]``,
+the RTL comparison ran again on the same final database
+(``--only rtl``, 436 s) and passed every item.
+Three compare points (link_rx.finish_crc[26], link_tx.crc16[7],
+link_tx.crc32[24]) rest on 20,000 random cycles instead of a proof, and
+twelve macro address inputs of transmit_queue[1] were always unknown in the
+RTL's random cycles and were not compared there.

@@ -18,10 +18,11 @@ commit 6b0f096, record [runs/signoff_trunk.rst](runs/signoff_trunk.rst))
 passed every check but three: twelve M4.W.3 DRC markers on the core_clk
 trunk wires, one scan input without a port buffer, and the RTL comparison,
 whose failing points all read registers that synthesis merged, widened or
-copied.
+copied (it passes with those listed, in a run of that check alone).
 Its verdict line read SIGNOFF FAIL, because the open list still held rows of
 the earlier stage under which nothing failed; those rows are gone, and the
-three misses stand in [signoff/pending](signoff/pending) with their causes.
+two layout misses stand in [signoff/pending](signoff/pending) with their
+causes and fixes, which a rebuild from placement has to confirm.
 The project's own checks (scan shift, four-state, clock plan, cell report)
 passed on the same database.
 
@@ -55,7 +56,7 @@ Figures that rest on the register files' typical-only views are estimates.
 | Power on the workload | reported | 103.3 mW at the typical corner, 84.3 mW of it in the register files (estimate) | whole run at 6b0f096 |
 | DRC | clean | 12 M4.W.3 markers on the trunk wires (missed) | whole run at 6b0f096 |
 | Port buffers | every switching port | scan_in[6] unbuffered (missed) | whole run at 6b0f096 |
-| RTL comparison | proved | 304 registers and 496 macro inputs reported different (missed, see below) | whole run at 6b0f096 |
+| RTL comparison | proved | passes with the merged, widened and copied registers listed under `[[retimed]]`; 3 points rest on random cycles | `--only rtl` on the same database, [signoff_trunk](runs/signoff_trunk.rst) |
 | Synthesized cells | about 50,000 | 35,513 without buffers and ties at EB_DEPTH 24, the deepest accepted (missed) | whole run at 6b0f096 |
 
 ## Building and checking
@@ -107,17 +108,19 @@ chains stitched by location and flushed in simulation, the planned core_clk
 trunk within its clock plan, the grid with M6 and M7 straps, routing, GDS and
 a whole sign-off run in both modes at every corner.
 
-Open (each in [signoff/pending](signoff/pending)):
+Open (the layout misses and the planned size stand in
+[signoff/pending](signoff/pending)):
 
 - The clock trunk's non-default rule doubles the M4 width, which M4.W.3
   forbids (12 markers). The rule now keeps M2 to M4 at their own width, and
   the tree has to be rebuilt from the clock tree stage.
 - scan_in[6] meets its first scan flop with no port buffer. The scan stitch
   now buffers every scan input, and the flow has to be rerun from placement.
-- The RTL comparison fails on points that read registers that synthesis
-  merged (559), widened (104) or copied (3). The equivalence with the
-  synthesized netlist and the gate-level bench pass. These registers are
-  listed under `[[retimed]]` since the run, and the check has to be run again.
+- The RTL comparison failed in the whole run on points that read registers
+  that synthesis merged (559), widened (104) or copied (3). With those
+  registers listed under `[[retimed]]` it passes on the same database, three
+  CRC points resting on random cycles; the whole run has not been repeated
+  with the list.
 - The ECO stage (`make eco`) fixed hold and slew on the first pass but broke
   setup by 40.8 ps ([eco_trial_pass1](runs/eco_trial_pass1.rst)), so it is
   not applied.
