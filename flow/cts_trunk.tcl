@@ -7,7 +7,8 @@ set row_height 0.27
 # the platform estimates clock wires at 51 ohm/um, and the trunks and upper tree levels run on M5 and above at about 19
 set_wire_rc -clock -layer M5
 
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# M2 to M4 keep their own width, because M4.W.3 forbids a width that is an even multiple of the minimum
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M2:M7 *2}
 
 # centre of the bounding box of a net's loads, where the tree builder starts its H-tree
 proc load_centre {loads} {
