@@ -1849,8 +1849,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 3ec1327, the last change to a file under ``rtl/``.
-Its synthesis at EB_DEPTH 24 counts 38,772 cells (35,525 without buffers and
-ties, 12 of them macros), and CORE_UTILIZATION 56 gives a die of 158.423 x
+Its synthesis at EB_DEPTH 24 counts 38,772 cells in the flow's statistics
+(35,525 without buffers and ties, 12 of them macros) and 38,760 in the
+sign-off's size check (35,513 without buffers and ties), and
+CORE_UTILIZATION 56 gives a die of 158.423 x
 106.341 um with a core of 156.222 x 103.950 um at 1.08 um from each edge.
 The floorplan database is filled to 56.9% with taps, scan flops and clock
 gates counted.
