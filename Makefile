@@ -33,7 +33,7 @@ ci: model-check bench place
 # the whole run and the project's own checks; each runs even when another fails
 signoff: $(FINAL_GDS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/galliwasp || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/galliwasp || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory clock-plan || status=1; \

@@ -83,7 +83,7 @@ report, each with its self-test.
 | `make model` | reference model check and both Murphi models (outside CI) |
 | `make bench` | the testbench, coverage and mutants on the RTL through `signoff` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow, one database a stage, each rerun when the content of its inputs changes |
-| `make signoff` | builds the GDS, then runs `signoff run signoff/galliwasp.toml` and the project's own checks below; fails if any of them fails |
+| `make signoff` | builds the GDS, then runs `signoff run signoff/galliwasp.toml --record` (which rewrites runs/signoff.csv) and the project's own checks below; fails if any of them fails |
 | `make scan-shift` | shifts a pattern through all 13 scan chains of the final netlist (Icarus) |
 | `make four-state` | RTL from unknown states through reset in Icarus; no control output may stay unknown |
 | `make clock-plan` | insertion, skew, gated share and enable slack of every clock at the slow corner |
