@@ -1762,8 +1762,8 @@ In ``shift`` every clock runs at 100 MHz, ``test_mode`` forces every gate open
 and bypasses the reset synchronizers, and ``scan_en`` selects the scan path.
 The chains are flushed by the project's own scan shift simulation.
 
-The table gives the chains as stitched at EB_DEPTH 24 (the whole run at
-commit 6b0f096, listing scan_chains.txt).
+The table gives the chains as stitched at EB_DEPTH 24 (the whole runs at
+commits 6b0f096 and 43bd9f8 gave the same chains, listing scan_chains.txt).
 Each lane holds more flops than first planned, because its elastic buffer
 stores 24 words of 21 bits in flops.
 

@@ -65,3 +65,11 @@ routing.
      - routing 0
      - 12 (M4.W.3 on the trunk wires)
      - 6,654 cells in a 158.42 x 106.34 um die
+   * - signoff_rebuild
+     - make signoff from a clean checkout, both layout fixes (43bd9f8): SIGNOFF PASS
+     - +20.8 (sign-off, slow corner)
+     - 0
+     - +6.0 (sign-off, fast corner)
+     - routing 0
+     - 0
+     - 6,662 cells in a 158.42 x 106.34 um die

@@ -12,19 +12,18 @@ in [doc/integration.rst](doc/integration.rst).
 
 ![Routed design](runs/galliwasp_routed.png)
 
-The design is not signed off.
-A whole sign-off run in both modes (`signoff run signoff/galliwasp.toml`,
-commit 6b0f096, record [runs/signoff_trunk.rst](runs/signoff_trunk.rst))
-passed every check but three: twelve M4.W.3 DRC markers on the core_clk
-trunk wires, one scan input without a port buffer, and the RTL comparison,
-whose failing points all read registers that synthesis merged, widened or
-copied (it passes with those listed, in a run of that check alone).
-Its verdict line read SIGNOFF FAIL, because the open list still held rows of
-the earlier stage under which nothing failed; those rows are gone, and the
-two layout misses stand in [signoff/pending](signoff/pending) with their
-causes and fixes, which a rebuild from placement has to confirm.
+The design is signed off: `make signoff` from a clean checkout at commit
+43bd9f8 built it from synthesis to GDS and ran the whole sign-off in both
+modes at every corner, whose last line read
+`SIGNOFF PASS galliwasp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`
+(record [runs/signoff_rebuild.rst](runs/signoff_rebuild.rst)).
 The project's own checks (scan shift, four-state, clock plan, cell report)
 passed on the same database.
+Timing of paths through the register files, power and IR drop rest on the
+macros' typical-only views and are estimates.
+Two rows of the project's own stay in [signoff/pending](signoff/pending):
+the planned size, and the locked cell limit that is looser than the
+specification.
 
 The RTL is frozen at commit 3ec1327 (see the specification's section RTL
 freeze): die 158.423 x 106.341 um, core 156.222 x 103.950 um, 56.9% filled at
@@ -39,25 +38,25 @@ Figures that rest on the register files' typical-only views are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained throughput (`packet_cycles`) | at most 460 core cycles per 1,024-byte packet | 459.89 | whole run at 6b0f096 (bench +test=workload) |
-| Acknowledgement latency (`ack_ns`) | at most 50 ns | 31.5 ns | whole run at 6b0f096 (bench +test=ack) |
-| Bench runs | all twelve pass | 12 of 12, also on both netlists from three random starts and all ones | whole run at 6b0f096 |
-| Coverage | 90% of lines and branches | passed | whole run at 6b0f096 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | whole run at 6b0f096 |
-| Setup slack, every mode and corner | not negative | +13.8 ps (func, slow corner) | whole run at 6b0f096 |
-| Hold slack, every mode and corner | not negative | +6.5 ps (fast corner) | whole run at 6b0f096 |
-| core_clk insertion and skew | at most 350 ps and 80 ps | 307.0 ps and 42.9 ps (slow corner, extracted) | `make clock-plan`, [signoff_trunk](runs/signoff_trunk.rst) |
-| Lane clock insertion and skew | at most 350 ps and 80 ps | 184.6 ps and 9.2 ps (tx_wclk), 164.2 ps and 16.7 ps at most (rx_wclk) | `make clock-plan`, [signoff_trunk](runs/signoff_trunk.rst) |
-| Gated share of core_clk flops | at least 85% | 86.4% (4,542 of 5,259) | `make clock-plan` |
-| Gate enable slack | not negative | +225.1 ps at least | `make clock-plan` |
-| SLVT share | at most 32% of cells | 10.9% | `make cell-report` |
-| Utilization | 56% at the floorplan | 56.9% at the floorplan, 61.1% final | `make cell-report` |
-| Static IR drop | at most 3% per rail | 1.47% VDD, 1.33% VSS (estimate) | whole run at 6b0f096 |
-| Power on the workload | reported | 103.3 mW at the typical corner, 84.3 mW of it in the register files (estimate) | whole run at 6b0f096 |
-| DRC | clean | 12 M4.W.3 markers on the trunk wires (missed) | whole run at 6b0f096 |
-| Port buffers | every switching port | scan_in[6] unbuffered (missed) | whole run at 6b0f096 |
-| RTL comparison | proved | passes with the merged, widened and copied registers listed under `[[retimed]]`; 3 points rest on random cycles | `--only rtl` on the same database, [signoff_trunk](runs/signoff_trunk.rst) |
-| Synthesized cells | about 50,000 | 35,513 without buffers and ties at EB_DEPTH 24, the deepest accepted (missed) | whole run at 6b0f096 |
+| Sustained throughput (`packet_cycles`) | at most 460 core cycles per 1,024-byte packet | 459.89 | whole run at 43bd9f8 (bench +test=workload) |
+| Acknowledgement latency (`ack_ns`) | at most 50 ns | 31.5 ns | whole run at 43bd9f8 (bench +test=ack) |
+| Bench runs | all twelve pass | 12 of 12, also on both netlists from three random starts and all ones | whole run at 43bd9f8 |
+| Coverage | 90% of lines and branches | 96.4% of lines, 95.6% of branches | whole run at 43bd9f8 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20 | whole run at 43bd9f8 |
+| Setup slack, every mode and corner | not negative | +20.8 ps (func, slow corner); +264.7 ps in shift | whole run at 43bd9f8 |
+| Hold slack, every mode and corner | not negative | +6.0 ps (fast corner, a scan input) | whole run at 43bd9f8 |
+| core_clk insertion and skew | at most 350 ps and 80 ps | 317.7 ps and 59.3 ps (slow corner, extracted) | `make clock-plan` in the whole run at 43bd9f8, [signoff_rebuild](runs/signoff_rebuild.rst) |
+| Lane clock insertion and skew | at most 350 ps and 80 ps | 201.3 ps and 27.4 ps (tx_wclk), 158.7 ps and 12.9 ps at most (rx_wclk) | `make clock-plan` in the whole run at 43bd9f8 |
+| Gated share of core_clk flops | at least 85% | 86.4% (4,542 of 5,259) | `make clock-plan` in the whole run at 43bd9f8 |
+| Gate enable slack | not negative | +217.8 ps at least | `make clock-plan` in the whole run at 43bd9f8 |
+| SLVT share | at most 32% of cells | 10.8% | `make cell-report` in the whole run at 43bd9f8 |
+| Utilization | 56% at the floorplan | 56.9% at the floorplan, 61.2% final | `make cell-report` in the whole run at 43bd9f8 |
+| Static IR drop | at most 3% per rail | 1.47% VDD, 1.41% VSS (estimate) | whole run at 43bd9f8 |
+| Power on the workload | reported | 103.3 mW at the typical corner, 84.3 mW of it in the register files (estimate) | whole run at 43bd9f8 |
+| DRC | clean | 0 markers judged in the run's 36 windows, and 0 in 142 of the 176 windows over 18 draws (`--only drc --seed 2` to `18` on the same layout) | whole run at 43bd9f8, [signoff_rebuild](runs/signoff_rebuild.rst) |
+| Port buffers | every switching port | every port buffered | whole run at 43bd9f8 |
+| RTL comparison | proved | passed with the merged, widened and copied registers listed under `[[retimed]]`; 3 points rest on random cycles | whole run at 43bd9f8 |
+| Synthesized cells | about 50,000 | 35,513 without buffers and ties at EB_DEPTH 24, the deepest accepted (missed) | whole run at 43bd9f8 |
 
 ## Building and checking
 
@@ -106,24 +105,37 @@ full-size RTL of every unit (frozen at 3ec1327), the testbench with all twelve
 runs passing, coverage and mutants in CI, the constraints of both modes, scan
 chains stitched by location and flushed in simulation, the planned core_clk
 trunk within its clock plan, the grid with M6 and M7 straps, routing, GDS and
-a whole sign-off run in both modes at every corner.
+a whole sign-off run in both modes at every corner from a clean checkout
+(`make signoff`, [signoff_rebuild](runs/signoff_rebuild.rst)).
 
-Open (the layout misses and the planned size stand in
-[signoff/pending](signoff/pending)):
+Open (the first two stand in [signoff/pending](signoff/pending)):
 
-- The clock trunk's non-default rule doubles the M4 width, which M4.W.3
-  forbids (12 markers). The rule now keeps M2 to M4 at their own width, and
-  the tree has to be rebuilt from the clock tree stage.
-- scan_in[6] meets its first scan flop with no port buffer. The scan stitch
-  now buffers every scan input, and the flow has to be rerun from placement.
-- The RTL comparison failed in the whole run on points that read registers
-  that synthesis merged (559), widened (104) or copied (3). With those
-  registers listed under `[[retimed]]` it passes on the same database, three
-  CRC points resting on random cycles; the whole run has not been repeated
-  with the list.
-- The ECO stage (`make eco`) fixed hold and slew on the first pass but broke
-  setup by 40.8 ps ([eco_trial_pass1](runs/eco_trial_pass1.rst)), so it is
-  not applied.
 - The cell count stays 29% below the planned 50,000 at the deepest accepted
-  EB_DEPTH, and nothing is padded. The locked limit of 100,000 cells is
-  looser than the specification's 50,000.
+  EB_DEPTH, and nothing is padded.
+- The locked limit of 100,000 cells, which the sign-off reads as the planned
+  size, is looser than the specification's 50,000.
+- The ECO stage (`make eco`) fixed hold and slew on the first pass but broke
+  setup by 40.8 ps on a delay cell that it timed without wire
+  ([eco_trial_pass1](runs/eco_trial_pass1.rst)). No ECO was needed on the
+  signed-off layout, and the stage has not been run again.
+- The sign-off's DRC judges a draw of 36 of the die's 176 windows a run.
+  Seventeen further draws on the same layout found no marker, and together
+  they judged 142 windows; the other 34 have not been judged.
+
+Weaknesses known and left as they are:
+
+- All four tx_wclk lane gates share one enable, so no lane is gated on its
+  own.
+- The gated share of core_clk flops is 86.4%, 1.4 points over the plan's 85%.
+- The regions are not fenced, so the TX and BUF trees span most of the die.
+- Hold repair puts about 4,800 cells after the tree and at global route,
+  nearly all on scan shift paths, at the 15 ps margin.
+- Four mutants survive: striper early_valid and a lane_rx reset term are
+  argued equivalent at the ports; the TX region's idle count only changes
+  when the TX gate turns off, which the specification does not bound; the
+  register file wrapper's read_done is equivalent with the macro model.
+- A link command that finds the receive command queue full is dropped.
+- Three-bit lane word counts limit how far a lane can slip.
+- Exact framing symbols are needed, so a lost word on SHP, SDP or END costs a
+  Recovery.
+- A core reset alone needs the partner's reset too.
