@@ -1934,6 +1934,9 @@ CORE_UTILIZATION 56 gives a die of 158.423 x
 106.341 um with a core of 156.222 x 103.950 um at 1.08 um from each edge.
 The floorplan database is filled to 56.9% with taps, scan flops and clock
 gates counted.
+From then on the flow's configuration pins this outline (DIE_AREA and
+CORE_AREA) rather than a utilization, so that the die stays at
+16,847 um2 when the synthesized area moves.
 A later change to the RTL needs a reason from a report, a review or a failing
 test, and is recorded in the run that made it.
 

@@ -66,9 +66,13 @@ check outline {
   verdict outline [expr {abs($ratio - 1.5) < 0.015}] "die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, ratio [format %.3f $ratio]"
 }
 
-# the core is sized so that the synthesized cells, with scan flops counted, and the macros fill 56 percent of it
+# the die is the outline frozen with the RTL, and the synthesized cells, with scan flops counted, and the
+# macros fill 56 percent of its core, within one point
 check utilization {
-  set setting [setting CORE_UTILIZATION]
+  set die_setting [setting DIE_AREA]
+  set core_setting [setting CORE_AREA]
+  set frozen [expr {$die_setting eq "0 0 158.423 106.341" && $core_setting eq "1.08 1.08 157.302 105.030"}]
+  set outline [expr {abs([um [$die dx]] - 158.423) < 0.001 && abs([um [$die dy]] - 106.341) < 0.001}]
   set synth [odb::dbDatabase_create]
   odb::read_db $synth $synth_file
   set area 0
@@ -81,8 +85,8 @@ check utilization {
   }
   odb::dbDatabase_destroy $synth
   set share [expr {100.0 * $area / $core_area}]
-  verdict utilization [expr {$setting == 56 && abs($share - 56) < 1.0}] \
-    "CORE_UTILIZATION $setting, synthesized cells with scan flops and macros fill [format %.1f $share] percent of the core"
+  verdict utilization [expr {$frozen && $outline && abs($share - 56) < 1.0}] \
+    "DIE_AREA $die_setting, CORE_AREA $core_setting, die [format %.3f [um [$die dx]]] x [format %.3f [um [$die dy]]] um; synthesized cells with scan flops and macros fill [format %.1f $share] percent of the core"
 }
 
 check density {

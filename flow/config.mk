@@ -34,9 +34,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export CORE_UTILIZATION = 56
-export CORE_ASPECT_RATIO = 0.6667
-export CORE_MARGIN = 1.08
+# the outline frozen with the RTL (56% utilization at RTL freeze, see the specification's RTL freeze
+# section): a die of 158.423 x 106.341 um and a core of 2,893 sites by 385 rows at 1.08 um from the
+# lower left corner. It is pinned here, since a utilization setting would resize the die whenever the
+# synthesized area moves.
+export DIE_AREA = 0 0 158.423 106.341
+export CORE_AREA = 1.08 1.08 157.302 105.030
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 # scan flops go in before the core is sized, so that their area counts in the utilization
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
