@@ -18,6 +18,13 @@ bench:
 
 include flow/flow.mk
 include flow/eco.mk
+# the variant that signoff/galliwasp.toml reads, made by the ECO stage from the base variant
+.PHONY: eco-signed
+eco-signed:
+	$(MAKE) --no-print-directory eco ECO_SOURCE_VARIANT=base ECO_VARIANT=$(SIGNED_VARIANT)
+
+SIGNED_VARIANT := eco
+SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(SIGNED_VARIANT)
 include flow/clock_plan.mk
 include tests/scan/scan.mk
 include tests/fourstate/fourstate.mk
@@ -33,14 +40,17 @@ ci: model-check bench place
 	$(MAKE) --no-print-directory cell-report cell-report-selftest CELL_REPORT_DBS="$(FLOORPLAN_ODB) $(PLACED_ODB)"
 	$(MAKE) --no-print-directory drc-selftest
 
-# the whole run and the project's own checks; each runs even when another fails
-signoff: $(FINAL_GDS)
+# the whole run and the project's own checks on the signed database; each runs even when another fails.
+# Sign-off takes the ECO stage's result: the routed base database with its last hold repair
+# (make eco, flow/eco.mk), which is accepted only when every corner and mode times no worse.
+signoff: eco-signed
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/galliwasp || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(SIGNED_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
-	$(MAKE) --no-print-directory clock-plan || status=1; \
-	$(MAKE) --no-print-directory cell-report || status=1; \
+	$(MAKE) --no-print-directory clock-plan CLOCK_PLAN_DB=$(SIGNED_RESULTS)/6_final.odb \
+	  CLOCK_PLAN_SPEF=$(SIGNED_RESULTS)/6_final_SS.spef || status=1; \
+	$(MAKE) --no-print-directory cell-report CELL_REPORT_DBS="$(FLOORPLAN_ODB) $(SIGNED_RESULTS)/6_final.odb" || status=1; \
 	$(MAKE) --no-print-directory equiv equiv-ports equiv-selftest || status=1; \
 	exit $$status
 

@@ -1,6 +1,6 @@
 ECO_SOURCE_VARIANT ?= base
 ECO_VARIANT ?= eco
-ECO_CORES := 4
+ECO_CORES := 8
 
 # hold and setup margins and the hold target in ps, slew and capacitance margins in percent of the Liberty limits.
 # Every fast-corner endpoint under the target is repaired with 1 ps to spare, since routed wire on a new net
@@ -40,8 +40,18 @@ $(ECO_SETTINGS): FORCE | eco-variant-check
 	@echo "$(ECO_SOURCE_VARIANT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_CORES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# as in the flow, a step reruns when the content of its scripts and constraints changes, not their dates
+ECO_STAMPS := $(ECO_RESULTS)/stamps
+ECO_INPUTS_repair := flow/eco.tcl constraints/func.sdc
+ECO_INPUTS_extract := flow/eco_extract.tcl flow/final_rc.tcl
+ECO_INPUTS_time := flow/eco_time.tcl constraints/func.sdc constraints/shift.sdc
+$(ECO_STAMPS)/%.sha: FORCE $$(ECO_INPUTS_$$*)
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_INPUTS_$*); echo "ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # the source's extraction, made here the same way as the result's
-$(ECO_RESULTS)/source_SS.spef: $(ECO_SOURCE)/6_final.odb flow/eco_extract.tcl flow/final_rc.tcl | eco-variant-check
+$(ECO_RESULTS)/source_SS.spef: $(ECO_SOURCE)/6_final.odb $(ECO_STAMPS)/extract.sha | eco-variant-check
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	ECO_DATABASE=$< ECO_SPEF_PREFIX=$(ECO_RESULTS)/source_ \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=6_eco_extract_source
@@ -49,16 +59,17 @@ $(ECO_RESULTS)/source_TT.spef $(ECO_RESULTS)/source_FF.spef: $(ECO_RESULTS)/sour
 
 # repair, reroute and refill on the source's routed database
 $(ECO_RESULTS)/6_final.odb: $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/source_SS.spef $(ECO_RESULTS)/source_FF.spef \
-	$(ECO_SETTINGS) flow/eco.tcl constraints/func.sdc
+	$(ECO_SETTINGS) $(ECO_STAMPS)/repair.sha
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_final_*.spef $(ECO_RESULTS)/6_1_merged.gds $(ECO_REPORTS)/eco_route.txt
+	cp $(ECO_SOURCE)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	ECO_SOURCE=$(ECO_SOURCE) \
 	  ECO_SOURCE_SPEF_SLOW=$(ECO_RESULTS)/source_SS.spef ECO_SOURCE_SPEF_FAST=$(ECO_RESULTS)/source_FF.spef \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=$(ECO_CORES) RUN_LOG_NAME_STEM=6_eco_repair
 
-$(ECO_RESULTS)/6_final_SS.spef: $(ECO_RESULTS)/6_final.odb flow/eco_extract.tcl
+$(ECO_RESULTS)/6_final_SS.spef: $(ECO_RESULTS)/6_final.odb $(ECO_STAMPS)/extract.sha
 	ECO_DATABASE=$< ECO_SPEF_PREFIX=$(ECO_RESULTS)/6_final_ \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=6_eco_extract
 $(ECO_RESULTS)/6_final_TT.spef $(ECO_RESULTS)/6_final_FF.spef: $(ECO_RESULTS)/6_final_SS.spef ;
@@ -69,12 +80,12 @@ eco_mode = $(word 2,$(subst _, ,$(1)))
 ECO_TIME = ECO_CORNER=$(call eco_corner,$*) ECO_MODE=$(call eco_mode,$*) \
 	ECO_SDC=$(CURDIR)/constraints/$(call eco_mode,$*).sdc ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_REPORT=$@
 
-$(ECO_REPORTS)/before_%.tsv: $(ECO_RESULTS)/source_SS.spef flow/eco_time.tcl constraints/func.sdc constraints/shift.sdc
+$(ECO_REPORTS)/before_%.tsv: $(ECO_RESULTS)/source_SS.spef $(ECO_STAMPS)/time.sha
 	@mkdir -p $(ECO_REPORTS)
 	$(ECO_TIME) ECO_DATABASE=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/source_$(call eco_corner,$*).spef \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_time.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=6_eco_before_$*
 
-$(ECO_REPORTS)/after_%.tsv: $(ECO_RESULTS)/6_final_SS.spef flow/eco_time.tcl constraints/func.sdc constraints/shift.sdc
+$(ECO_REPORTS)/after_%.tsv: $(ECO_RESULTS)/6_final_SS.spef $(ECO_STAMPS)/time.sha
 	$(ECO_TIME) ECO_DATABASE=$(ECO_RESULTS)/6_final.odb ECO_SPEF=$(ECO_RESULTS)/6_final_$(call eco_corner,$*).spef \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_time.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=6_eco_after_$*
 

@@ -90,10 +90,24 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# each new cell keeps one free site to either side, so that no existing cell gets a new abutting
+# neighbour: the router chooses pin access patterns over abutting cells together, and a new neighbour
+# can leave an untouched cell's pin without an access point (DRT-1231 on a net the repair did not touch)
+set padded {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dpl::set_padding_inst $inst 1 1
+    lappend padded $inst
+  }
+}
 log_cmd detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+foreach inst $padded {
+  dpl::set_padding_inst $inst 0 0
+}
+utl::info FLW 988 "[llength $padded] new cells legalized with one free site to either side"
 check_placement -verbose
 
 # a net is touched when a cell on it is new, gone, resized or moved, or when a pin changed net
@@ -189,67 +203,6 @@ utl::info FLW 984 "wires destroyed on $destroyed of [dict size $touched] touched
 
 log_cmd global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# A cell that abuts a new or moved cell can lose its pins' access points, and the router then stops
-# on a net that the repair never touched (DRT-1231), which costs a whole restart. The signal nets of
-# every cell that abuts a changed cell in its row, or stands one site from it, are therefore routed
-# again from their kept guides. Clock nets keep their wires, so that the tree's timing stays as
-# signed off; a clock pin that loses its access still stops the router and is cleared by the retry.
-set changed_boxes {}
-dict for {name entry} $after {
-  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $entry 0 2]} {
-    set box [[$block findInst $name] getBBox]
-    lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set rows_of_changed [dict create]
-foreach box $changed_boxes {
-  dict lappend rows_of_changed [lindex $box 1] $box
-}
-set neighbour_nets [dict create]
-set neighbours 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isFiller] || [$master isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {![dict exists $rows_of_changed [$box yMin]]} {
-    continue
-  }
-  set near 0
-  foreach changed [dict get $rows_of_changed [$box yMin]] {
-    if {[$box xMax] >= [lindex $changed 0] - $site_width && [$box xMin] <= [lindex $changed 2] + $site_width} {
-      set near 1
-      break
-    }
-  }
-  if {!$near || ([dict exists $after [$inst getName]] && [dict exists $before [$inst getName]]
-                 && [lrange [dict get $before [$inst getName]] 0 2] ne [lrange [dict get $after [$inst getName]] 0 2])} {
-    continue
-  }
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $touched [$net getName]]} {
-      continue
-    }
-    set pin [sta::find_pin [$iterm getName]]
-    if {$pin eq "NULL" || $pin eq "" || [sta::is_clock $pin]} {
-      continue
-    }
-    dict set neighbour_nets [$net getName] 1
-  }
-}
-set cleared 0
-foreach name [dict keys $neighbour_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-utl::info FLW 987 "wires cleared on $cleared nets of $neighbours cells beside [llength $changed_boxes] changed cells"
 
 # the router can stop on a pin of an untouched net that lost its access (DRT-1231);
 # that net's wire goes too and the route starts again
@@ -323,5 +276,4 @@ puts $summary "resized $resized"
 puts $summary "moved $moved"
 puts $summary "removed $removed"
 puts $summary "rerouted $destroyed"
-puts $summary "neighbour nets rerouted $cleared"
 close $summary

@@ -1,4 +1,5 @@
-VIEWS_SOURCE ?= $(FLOW_RESULTS)
+# the signed database: the ECO stage's result
+VIEWS_SOURCE ?= $(SIGNED_RESULTS)
 VIEWS_SPEF_DIR ?= build/signoff/galliwasp/parasitics
 VIEWS_DIR := build/views
 VIEWS_WORK := build/views_work

@@ -2,10 +2,12 @@ include = "signoff/galliwasp.limits.toml"
 design = "design.json"
 patience = 4
 
-# the final database by default; -D stage=3_place or -D variant=NAME reads another while working
+# the signed database by default: the ECO stage's hold repair of the routed base database (make eco),
+# accepted only when every corner and mode times no worse than the source; -D stage=3_place or
+# -D variant=NAME reads another while working
 [vars]
 stage = "6_final"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/galliwasp/base/1_2_yosys.v"
