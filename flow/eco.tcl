@@ -203,6 +203,55 @@ utl::info FLW 984 "wires destroyed on $destroyed of [dict size $touched] touched
 
 log_cmd global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+# The trunk's non-default rule (flow/cts_trunk.tcl) doubles the width on M5 to M7, but the platform's
+# deck forbids a width that is an even multiple of the minimum across a wire on those layers (M5.W.3,
+# M6.W.3, M7.W.3; sign-off's DRC found two such edges on a 48 nm M5 jog of a trunk net). The rule takes
+# each layer's own width there and keeps its double spacing, and every trunk net with wire on those
+# layers is routed again from its kept guides.
+proc wire_layers {wire} {
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lappend layers [[$decoder getLayer] getName]
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return [lsort -unique $layers]
+}
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+set trunk_rerouted {}
+if {$trunk_rule eq "NULL"} {
+  fail "the clock_trunk rule is missing"
+}
+set tech [[ord::get_db] getTech]
+set narrowed {}
+foreach name {M5 M6 M7} {
+  set layer [$tech findLayer $name]
+  set layer_rule [$trunk_rule getLayerRule $layer]
+  if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
+    lappend narrowed "$name [$layer_rule getWidth] to [$layer getWidth]"
+    $layer_rule setWidth [$layer getWidth]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne $trunk_rule || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set upper [lmap layer [wire_layers [$net getWire]] {expr {$layer in {M5 M6 M7} ? $layer : [continue]}}]
+  if {[llength $upper] > 0} {
+    odb::dbWire_destroy [$net getWire]
+    lappend trunk_rerouted [$net getName]
+  }
+}
+utl::info FLW 989 "clock_trunk width [join $narrowed {, }] (dbu); [llength $trunk_rerouted] trunk nets routed again: [join $trunk_rerouted { }]"
+
 
 # the router can stop on a pin of an untouched net that lost its access (DRT-1231);
 # that net's wire goes too and the route starts again
@@ -276,4 +325,5 @@ puts $summary "resized $resized"
 puts $summary "moved $moved"
 puts $summary "removed $removed"
 puts $summary "rerouted $destroyed"
+puts $summary "trunk nets rerouted [llength $trunk_rerouted]"
 close $summary
