@@ -18,13 +18,12 @@ bench:
 
 include flow/flow.mk
 include flow/eco.mk
-# the variant that signoff/galliwasp.toml reads, made by the ECO stage from the base variant
+# the variant that signoff/galliwasp.toml reads (SIGNED_VARIANT, flow/flow.mk), made by the ECO stage
+# from the base variant
 .PHONY: eco-signed
 eco-signed:
 	$(MAKE) --no-print-directory eco ECO_SOURCE_VARIANT=base ECO_VARIANT=$(SIGNED_VARIANT)
 
-SIGNED_VARIANT := eco
-SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(SIGNED_VARIANT)
 include flow/clock_plan.mk
 include tests/scan/scan.mk
 include tests/fourstate/fourstate.mk

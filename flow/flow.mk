@@ -2,6 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(FLOW_VARIANT)
+# the signed database, which signoff/galliwasp.toml reads: the ECO stage's result from the base variant
+SIGNED_VARIANT := eco
+SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(SIGNED_VARIANT)
 FLOW_CORES := 4
 ROUTE_CORES := 12
 
@@ -108,11 +111,12 @@ $(FINAL_GDS): $(FINAL_ODB)
 # In one piece the deck had not finished GATE.S.2 after 80 minutes (14 GB), so it runs on windows of
 # 20 um that overlap by 2 um, much more than any rule's reach, and each marker counts in one window.
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-DRC_DIR := $(FLOW_WORK)/drc/$(FLOW_VARIANT)
+DRC_GDS ?= $(SIGNED_RESULTS)/6_final.gds
+DRC_DIR := $(FLOW_WORK)/drc/$(notdir $(patsubst %/,%,$(dir $(DRC_GDS))))
 DRC_JOBS ?= 8
 
 .PHONY: drc drc-selftest
-drc: $(FINAL_GDS)
+drc: $(DRC_GDS)
 	rm -rf $(DRC_DIR)
 	klayout -zz -r flow/drc_split.py -rd in_gds=$< -rd out_dir=$(DRC_DIR) -rd size=20 -rd margin=2
 	cut -d' ' -f1 $(DRC_DIR)/windows.txt | xargs -P $(DRC_JOBS) -I{} sh -c \
