@@ -21,8 +21,10 @@ include flow/eco.mk
 # the variant that signoff/galliwasp.toml reads (SIGNED_VARIANT, flow/flow.mk), made by the ECO stage
 # from the base variant
 .PHONY: eco-signed
+# It is the metal-free pass with a hold target of 1 ps: the routed pass's detailed route on this database
+# ended with 89 violations after 64 iterations (runs/eco_hold15.rst).
 eco-signed:
-	$(MAKE) --no-print-directory eco ECO_SOURCE_VARIANT=base ECO_VARIANT=$(SIGNED_VARIANT)
+	$(MAKE) --no-print-directory eco ECO_SOURCE_VARIANT=base ECO_VARIANT=$(SIGNED_VARIANT) ECO_KIND=swap ECO_HOLD_TARGET=1
 
 include flow/clock_plan.mk
 include tests/scan/scan.mk

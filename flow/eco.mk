@@ -1,6 +1,10 @@
 ECO_SOURCE_VARIANT ?= base
 ECO_VARIANT ?= eco
 ECO_CORES := 8
+# route: hold buffers, incremental route and fill (flow/eco.tcl); swap: a metal-free pass that swaps the
+# cells on short hold paths to their RVT twins, one corner a session, and narrows the trunk rule on M5 to
+# M7 (flow/eco_swap.tcl)
+ECO_KIND ?= route
 
 # hold and setup margins and the hold target in ps, slew and capacitance margins in percent of the Liberty limits.
 # Every fast-corner endpoint under the target is repaired with 1 ps to spare, since routed wire on a new net
@@ -37,12 +41,12 @@ eco-variant-check:
 ECO_SETTINGS := $(ECO_RESULTS)/eco_settings.txt
 $(ECO_SETTINGS): FORCE | eco-variant-check
 	@mkdir -p $(@D)
-	@echo "$(ECO_SOURCE_VARIANT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_CORES)" > $@.new
+	@echo "$(ECO_KIND) $(ECO_SOURCE_VARIANT) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN) $(ECO_CORES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # as in the flow, a step reruns when the content of its scripts and constraints changes, not their dates
 ECO_STAMPS := $(ECO_RESULTS)/stamps
-ECO_INPUTS_repair := flow/eco.tcl constraints/func.sdc
+ECO_INPUTS_repair := flow/eco.tcl flow/eco_swap.tcl constraints/func.sdc
 ECO_INPUTS_extract := flow/eco_extract.tcl flow/final_rc.tcl
 ECO_INPUTS_time := flow/eco_time.tcl constraints/func.sdc constraints/shift.sdc
 $(ECO_STAMPS)/%.sha: FORCE $$(ECO_INPUTS_$$*)
@@ -63,11 +67,25 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/source_SS.s
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_final_*.spef $(ECO_RESULTS)/6_1_merged.gds $(ECO_REPORTS)/eco_route.txt
 	cp $(ECO_SOURCE)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+ifeq ($(ECO_KIND),swap)
+	rm -f $(ECO_REPORTS)/eco_swaps.tsv $(ECO_RESULTS)/6_swap.odb
+	touch $(ECO_REPORTS)/eco_swaps.tsv
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	for corner in SS TT FF; do \
+	  if [ $$corner = SS ]; then input=$(ECO_SOURCE)/6_final.odb; else input=$(ECO_RESULTS)/6_swap.odb; fi; \
+	  last=$$([ $$corner = FF ] && echo 1 || echo 0); \
+	  ECO_CORNER=$$corner ECO_DATABASE=$$input ECO_SPEF=$(ECO_RESULTS)/source_$$corner.spef \
+	    ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUTPUT=$(ECO_RESULTS)/6_swap.odb ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	    ECO_SWAP_LOG=$(ECO_REPORTS)/eco_swaps.tsv ECO_NARROW_TRUNK=$$last ECO_FINISH=$$last \
+	    $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=6_eco_swap_$$corner || exit 1; \
+	done
+else
 	ECO_SOURCE=$(ECO_SOURCE) \
 	  ECO_SOURCE_SPEF_SLOW=$(ECO_RESULTS)/source_SS.spef ECO_SOURCE_SPEF_FAST=$(ECO_RESULTS)/source_FF.spef \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=$(ECO_CORES) RUN_LOG_NAME_STEM=6_eco_repair
+endif
 
 $(ECO_RESULTS)/6_final_SS.spef: $(ECO_RESULTS)/6_final.odb $(ECO_STAMPS)/extract.sha
 	ECO_DATABASE=$< ECO_SPEF_PREFIX=$(ECO_RESULTS)/6_final_ \

@@ -71,7 +71,9 @@ if {![file readable $route]} {
   set handle [open $route]
   set figures [dict create {*}[read $handle]]
   close $handle
-  foreach key {violations unrouted} {
+  # a metal-free pass routes nothing, so only its unrouted count is read
+  set keys [expr {[dict exists $figures router] && [dict get $figures router] eq "none" ? {unrouted} : {violations unrouted}}]
+  foreach key $keys {
     if {![dict exists $figures $key] || ![string is integer -strict [dict get $figures $key]]} {
       lappend failures "$route gives no count of $key"
     } elseif {[dict get $figures $key] > 0} {
@@ -86,4 +88,8 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts "ECO PASS: no corner or mode lost slack, hold is at least $target ps at $target_corner, routing is clean"
+if {$keys eq {unrouted}} {
+  puts "ECO PASS: no corner or mode lost slack, hold is at least $target ps at $target_corner, no wire was routed and every net is still routed"
+} else {
+  puts "ECO PASS: no corner or mode lost slack, hold is at least $target ps at $target_corner, routing is clean"
+}
