@@ -69,10 +69,12 @@ while {$rounds < 20} {
   }
   set progress 0
   foreach end $ends {
-    # the first cell on the data path with a slower twin takes the swap
+    # the first cell on the data path with a slower twin takes the swap; the capturing cell keeps its
+    # own, since a slower flop can need more hold time
+    set capture [get_full_name [get_cells -of_objects [$end pin]]]
     foreach pin [[$end path] pins] {
       set inst [get_cells -quiet -of_objects $pin]
-      if {$inst eq ""} {
+      if {$inst eq "" || [get_full_name $inst] eq $capture} {
         continue
       }
       set lib_cell [get_property $inst ref_name]
