@@ -22,7 +22,8 @@ include flow/eco.mk
 # from the base variant
 .PHONY: eco-signed
 # It is the metal-free pass with a hold target of 1 ps: the routed pass's detailed route on this database
-# ended with 89 violations after 64 iterations (runs/eco_hold15.rst).
+# ended with 89 violations after 64 iterations (runs/eco_hold15.rst), and a port buffer's swap leaves
+# 1.9 ps at the fast corner on the tightest scan input.
 eco-signed:
 	$(MAKE) --no-print-directory eco ECO_SOURCE_VARIANT=base ECO_VARIANT=$(SIGNED_VARIANT) ECO_KIND=swap ECO_HOLD_TARGET=1
 

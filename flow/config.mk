@@ -79,4 +79,4 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # finishing
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -2,8 +2,7 @@ ECO_SOURCE_VARIANT ?= base
 ECO_VARIANT ?= eco
 ECO_CORES := 8
 # route: hold buffers, incremental route and fill (flow/eco.tcl); swap: a metal-free pass that swaps the
-# cells on short hold paths to their RVT twins, one corner a session, and narrows the trunk rule on M5 to
-# M7 (flow/eco_swap.tcl)
+# cells on short hold paths to their RVT twins, one corner a session (flow/eco_swap.tcl)
 ECO_KIND ?= route
 
 # hold and setup margins and the hold target in ps, slew and capacitance margins in percent of the Liberty limits.
@@ -76,7 +75,7 @@ ifeq ($(ECO_KIND),swap)
 	  last=$$([ $$corner = FF ] && echo 1 || echo 0); \
 	  ECO_CORNER=$$corner ECO_DATABASE=$$input ECO_SPEF=$(ECO_RESULTS)/source_$$corner.spef \
 	    ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_OUTPUT=$(ECO_RESULTS)/6_swap.odb ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-	    ECO_SWAP_LOG=$(ECO_REPORTS)/eco_swaps.tsv ECO_NARROW_TRUNK=$$last ECO_FINISH=$$last \
+	    ECO_SWAP_LOG=$(ECO_REPORTS)/eco_swaps.tsv ECO_FINISH=$$last \
 	    $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=6_eco_swap_$$corner || exit 1; \
 	done
 else

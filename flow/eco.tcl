@@ -205,8 +205,8 @@ log_cmd global_route -end_incremental -congestion_report_file $reports/eco_conge
 
 # The trunk's non-default rule (flow/cts_trunk.tcl) doubles the width on M5 to M7, but the platform's
 # deck forbids a width that is an even multiple of the minimum across a wire on those layers (M5.W.3,
-# M6.W.3, M7.W.3; sign-off's DRC found two such edges on a 48 nm M5 jog of a trunk net). The rule takes
-# each layer's own width there and keeps its double spacing, and every trunk net with wire on those
+# M6.W.3, M7.W.3). The flow's finishing step narrows the rule (flow/final_pre.tcl); on a source from
+# before that step the rule takes each layer's own width here, and every trunk net with wire on those
 # layers is routed again from its kept guides.
 proc wire_layers {wire} {
   set decoder [odb::new_dbWireDecoder]
@@ -241,7 +241,7 @@ foreach name {M5 M6 M7} {
   }
 }
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne $trunk_rule || [$net getWire] eq "NULL"} {
+  if {[llength $narrowed] == 0 || [$net getNonDefaultRule] ne $trunk_rule || [$net getWire] eq "NULL"} {
     continue
   }
   set upper [lmap layer [wire_layers [$net getWire]] {expr {$layer in {M5 M6 M7} ? $layer : [continue]}}]

@@ -17,7 +17,7 @@ set database $::env(ECO_DATABASE)
 need_files $database
 log_cmd read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(PRE_FINAL_REPORT_TCL)
+source [file join [file dirname $::env(PRE_FINAL_REPORT_TCL)] final_rc.tcl]
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 

@@ -4,9 +4,7 @@ source_env_var_if_exists PLATFORM_TCL
 # A metal-free ECO pass on a routed database, one corner a session: every cell on the data path of an
 # endpoint whose hold slack lies under the target is swapped from LVT or SLVT to its RVT twin, which has
 # the same footprint and pins, so no wire changes and the database stays routed. A later pass reads the
-# database that this one writes. With ECO_NARROW_TRUNK set, the pass also gives the trunk's
-# non-default rule each layer's own width on M5 to M7, where a doubled width breaks the deck (M5.W.3);
-# the wires keep their tracks and only become narrower.
+# database that this one writes.
 
 proc fail {message} {
   utl::error FLW 990 $message
@@ -98,24 +96,6 @@ while {$rounds < 20} {
 set left [llength [find_timing_paths -path_delay min -slack_max $target -group_path_count 100000 -endpoint_path_count 1]]
 close $handle
 utl::info FLW 991 "$corner: $swapped cells swapped to RVT in $rounds rounds; hold [format %.2f [expr {$hold_before * 1e12}]] to [format %.2f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, setup [format %.2f [expr {$setup_before * 1e12}]] to [format %.2f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps; $left endpoints still under the target"
-
-if {[info exists ::env(ECO_NARROW_TRUNK)] && $::env(ECO_NARROW_TRUNK)} {
-  set trunk_rule [$block findNonDefaultRule clock_trunk]
-  if {$trunk_rule eq "NULL"} {
-    fail "the clock_trunk rule is missing"
-  }
-  set tech [[ord::get_db] getTech]
-  set narrowed {}
-  foreach name {M5 M6 M7} {
-    set layer [$tech findLayer $name]
-    set layer_rule [$trunk_rule getLayerRule $layer]
-    if {$layer_rule ne "NULL" && [$layer_rule getWidth] != [$layer getWidth]} {
-      lappend narrowed "$name [$layer_rule getWidth] to [$layer getWidth]"
-      $layer_rule setWidth [$layer getWidth]
-    }
-  }
-  utl::info FLW 992 "clock_trunk width [join $narrowed {, }] (dbu)"
-}
 
 log_cmd write_db $output
 

@@ -39,7 +39,7 @@ PLACE_INPUTS := flow/scan_stitch.tcl $(FLOW_SETTINGS)/place.mk
 CTS_INPUTS := $(wildcard flow/cts_trunk.tcl) flow/post_cts.tcl flow/scan_restitch.tcl constraints/func.sdc $(FLOW_SETTINGS)/cts.mk
 GRT_INPUTS := $(FLOW_SETTINGS)/grt.mk
 ROUTE_INPUTS := $(FLOW_SETTINGS)/route.mk
-FINAL_INPUTS := flow/final_rc.tcl $(FLOW_SETTINGS)/final.mk
+FINAL_INPUTS := flow/final_pre.tcl flow/final_rc.tcl $(FLOW_SETTINGS)/final.mk
 
 # a stage reruns when the content of its inputs changes, not their dates,
 # because every checkout lays the files anew, possibly in another folder
