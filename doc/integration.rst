@@ -10,21 +10,21 @@ with twelve register file macros inside.
 Its ports and registers are specified in the interface specification, and its
 design, timing targets and floorplan in the specification.
 
-Figures in these notes come from the sign-off run at 43bd9f8, whose database
-passed the whole sign-off in both modes at every corner.
-Figures marked (release) will be refreshed by the release run, together with
-the views themselves.
+Figures in these notes come from the release run of release 1.0 (commit
+dc42258), whose signed database passed the whole sign-off in both modes at
+every corner, and from the views that ``make views`` built from it.
 
 Views
 -----
 
 ``make views`` writes every view into ``build/views`` from one routed database
 and the sign-off's extraction of it.
-The database is ``VIEWS_SOURCE/6_final.odb`` (by default the flow's own
-results) and the parasitics are ``VIEWS_SPEF_DIR/{SS,TT,FF}.spef`` (by default
-those of the last ``make signoff``).
-The views of the sign-off run at 43bd9f8 were made with
-``VIEWS_SOURCE`` and ``VIEWS_SPEF_DIR`` pointing at that run's results.
+The database is ``VIEWS_SOURCE/6_final.odb`` (by default the signed
+database, the ECO stage's result in the variant ``eco``) and the parasitics
+are ``VIEWS_SPEF_DIR/{SS,TT,FF}.spef`` (by default those of the last
+``make signoff``).
+The release views were made with both defaults, right after the release
+run's sign-off had extracted the signed database.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +124,8 @@ the M1 and M2 rails.
 
 The block's static IR-drop budget is 3% of the supply on each rail (18.9 mV
 at 0.63 V), counted from its M9 pins.
-The sign-off run at 43bd9f8 measured 1.47% on ``VDD`` and 1.41% on ``VSS``
-(release) with every M9 strap fed along its whole length, taking the
+The release run measured 1.51% on ``VDD`` and 1.21% on ``VSS`` (estimate)
+with every M9 strap fed along its whole length, taking the
 workload's power and 2.0 mW for each 128x64 macro and 1.2 mW for each 64x64
 macro.
 That assumes each strap held at the supply along its whole length, the best
@@ -133,8 +133,9 @@ case, so the chip's grid must meet every strap of both nets along its length
 from above, not only at its ends.
 Drops in a hierarchy add, so the chip's own drop up to the M9 pins must fit
 in what its limit leaves after the block's share.
-The register files draw 84.3 mW of the block's 103.3 mW at the typical
-corner on the workload (release, estimate).
+In the release run's power report (typical corner, on the workload) the
+twelve register file instances account for 63.5 mW of the block's 103.2 mW
+(estimate).
 
 Clocks
 ------
@@ -182,25 +183,27 @@ upstream and register port budgets.
      - Mean arrival TT
      - Mean arrival FF
    * - ``core_clk``
-     - 255.8 ps
-     - 193.2 ps
-     - 157.9 ps
+     - 256.1 ps
+     - 193.3 ps
+     - 158.1 ps
    * - ``tx_wclk``
-     - 175.9 ps
-     - 128.0 ps
-     - 101.1 ps
+     - 172.8 ps
+     - 129.3 ps
+     - 100.8 ps
    * - ``rx_wclk0`` to ``rx_wclk3``
-     - 127.4 to 140.3 ps
-     - 97.2 to 106.7 ps
-     - 80.1 to 87.9 ps
+     - 125.5 to 138.4 ps
+     - 95.7 to 105.2 ps
+     - 78.7 to 86.7 ps
 
-These are the sign-off's figures (release).
+Each is the mid-point of the early and late arrival at the register nearest
+the mean, which the release views' stand-alone SDCs of ``func`` give at each
+corner.
 They count from the clock source through the BUFx4 that sign-off puts in
 front of every clock pin, which adds about 9 ps on ``core_clk`` at the slow
 corner, and the chip's own last tree stage takes its place.
 
-The clock plan report of the sign-off run at 43bd9f8 (slow corner, extracted)
-gives the tree inside the block.
+The clock plan report of the release views (``galliwasp_clock_plan.rpt``,
+slow corner, on the sign-off's extraction) gives the tree inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -211,37 +214,37 @@ gives the tree inside the block.
      - Skew
    * - ``core_clk`` RX region (gated)
      - 1,197
-     - 283.9 ps
-     - 13.1 ps
+     - 285.0 ps
+     - 14.6 ps
    * - ``core_clk`` TX region (gated)
      - 1,395
-     - 289.0 ps
-     - 18.3 ps
+     - 288.8 ps
+     - 17.1 ps
    * - ``core_clk`` BUF region (gated, with the 24 macro clock pins)
      - 1,950
-     - 317.7 ps
-     - 59.3 ps
+     - 300.9 ps
+     - 42.8 ps
    * - ``core_clk`` SM region (ungated)
-     - 717
-     - 294.7 ps
-     - 13.2 ps
+     - 718
+     - 294.8 ps
+     - 16.2 ps
    * - ``core_clk``, all
-     - 5,259
-     - 317.7 ps
-     - 59.3 ps
-   * - ``tx_wclk``, all (ungated and four lane gates)
+     - 5,260
+     - 300.9 ps
+     - 42.8 ps
+   * - ``tx_wclk``, all (ungated branch and four lane gates)
      - 132
-     - 201.3 ps
-     - 27.4 ps
+     - 198.1 ps
+     - 21.5 ps
    * - ``rx_wclk0`` to ``rx_wclk3``
      - 666 each
-     - 141.5 to 158.7 ps
-     - 6.9 to 12.9 ps
+     - 138.5 to 155.7 ps
+     - 5.7 to 11.8 ps
 
-4,542 of the 5,259 core_clk flops (86.4%) sit behind a regional gate.
+4,542 of the 5,260 core_clk flops (86.3%) sit behind a regional gate.
 Each gate's enable pin, the four lane gates' included, meets setup against
-its own gate's clock, by at least 217.8 ps on the regional gates and 2,758 ps
-on the lane gates, and hold by at least 304.1 ps.
+its own gate's clock, by at least 264.0 ps on the regional gates and
+2,757 ps on the lane gates, and hold by at least 295.7 ps.
 The four lane gates share one enable net (``tx_fifo.lane_enable``), so the
 lanes are gated together.
 
@@ -342,9 +345,10 @@ An output delay is the budget less the late arrival, for setup and for hold,
 because for setup sign-off credits the clock path that the output's register
 shares with the reference register, which takes back nearly all of the
 spread between early and late.
-At the slow corner in ``func`` the core_clk reference arrives 233.5 ps early
-and 278.1 ps late, so an upstream input reads 678.1 ps (-max) and 233.5 ps
-(-min), and an upstream output 171.9 ps (-max) and -278.1 ps (-min) (release).
+At the slow corner in ``func`` the core_clk reference arrives 233.9 ps early
+and 278.4 ps late in the release views, so an upstream input reads 678.4 ps
+(-max) and 233.9 ps (-min), and an upstream output 171.6 ps (-max) and
+-278.4 ps (-min).
 
 Timing models
 -------------
@@ -403,22 +407,22 @@ because the scan flops have only an inverting output.
      - 651
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``core_clk``
-     - 667
+     - 665
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``core_clk``
-     - 652
+     - 655
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``core_clk``
      - 662
    * - ``scan_in[4]`` to ``scan_out[4]``
      - ``core_clk``
-     - 658
+     - 657
    * - ``scan_in[5]`` to ``scan_out[5]``
      - ``core_clk``
      - 659
    * - ``scan_in[6]`` to ``scan_out[6]``
      - ``core_clk``
-     - 656
+     - 657
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``core_clk``
      - 652
@@ -429,8 +433,8 @@ because the scan flops have only an inverting output.
      - ``rx_wclk`` i
      - 664 each
 
-The chain lengths are those of the sign-off run at 43bd9f8 (release).
-The longest chain, 667 flops, shifts in 6.67 us at 100 MHz.
+The chain lengths are those of the release run.
+The longest chain, 665 flops, shifts in 6.65 us at 100 MHz.
 Scan capture is not a separately timed mode.
 
 Register file macros
@@ -467,12 +471,18 @@ A port whose worst setup path is bounded by ``set_max_delay`` is listed but
 not compared, because a model cannot carry a bound that ignores the clock
 latency.
 
-On the views of the sign-off run at 43bd9f8 both checks passed (release).
+On the release views the abstract check passed and the model check did not.
 The abstract matched the database in size and in all 626 pins, with 14
 ``VDD`` and 15 ``VSS`` M9 straps each inside its pin and every layer from M1
 to M9 covered.
 The models differed from the block as follows (model slack less block slack,
 positive where the model is optimistic).
+Three models passed; the two at the slow corner failed on one port, where
+the model reads ``up_rxd_tready``'s hold 12.4 ps more optimistic than the
+block (59.1 ps in the block, 71.5 ps in the model) against the 10 ps
+allowed, and its setup 11.5 ps more pessimistic.
+The cause was not found; until it is, ``up_rxd_tready`` should be timed on
+the netlist with the SPEF at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -482,34 +492,40 @@ positive where the model is optimistic).
      - Hold, data ports
      - Setup, scan ports
      - Hold, scan ports
+     - Verdict
    * - ``func`` SS
-     - -7.7 to +7.2 ps
-     - -49.3 to +9.0 ps
-     - -30.4 to +11.9 ps
-     - -54.9 to +26.4 ps
+     - -11.5 to +8.1 ps
+     - -49.5 to +12.4 ps
+     - -27.2 to +15.2 ps
+     - -58.3 to +24.1 ps
+     - fail (``up_rxd_tready`` hold)
    * - ``func`` TT
-     - -4.7 to +5.8 ps
-     - -35.8 to +5.4 ps
-     - -18.7 to +11.7 ps
-     - -42.7 to +18.0 ps
+     - -7.8 to +6.4 ps
+     - -35.6 to +8.2 ps
+     - -16.8 to +15.4 ps
+     - -45.6 to +16.4 ps
+     - pass
    * - ``func`` FF
-     - -3.3 to +5.4 ps
-     - -28.3 to +3.7 ps
-     - -13.8 to +11.5 ps
-     - -35.8 to +13.3 ps
+     - -5.4 to +5.8 ps
+     - -29.1 to +5.6 ps
+     - -12.5 to +15.4 ps
+     - -39.6 to +12.0 ps
+     - pass
    * - ``shift`` SS
-     - -7.7 to +7.1 ps
-     - -49.3 to +9.0 ps
-     - -30.4 to +11.9 ps
-     - -54.9 to +26.4 ps
+     - -11.5 to +8.1 ps
+     - -49.5 to +12.4 ps
+     - -27.2 to +15.2 ps
+     - -58.3 to +24.1 ps
+     - fail (``up_rxd_tready`` hold)
    * - ``shift`` FF
-     - -3.3 to +5.4 ps
-     - -28.3 to +3.7 ps
-     - -13.8 to +11.5 ps
-     - -35.8 to +13.3 ps
+     - -5.5 to +5.9 ps
+     - -29.1 to +5.6 ps
+     - -12.5 to +15.4 ps
+     - -39.6 to +12.0 ps
+     - pass
 
-The model reads pessimistic hold at the outputs, by up to 49 ps on the data
-ports at the slow corner and 28 ps at the fast one, because its output
+The model reads pessimistic hold at the outputs, by up to 49.5 ps on the data
+ports at the slow corner and 29.1 ps at the fast one, because its output
 budgets count from the late clock arrival.
 The optimistic end is set by the clock pin's driver (about 8 ps at the slow
 corner) and, on the scan inputs, by the derate cost that is taken from one
@@ -519,12 +535,17 @@ Known weaknesses
 ----------------
 
 - All four ``tx_wclk`` lane gates share one enable, so no lane is gated on
-  its own.
-- The gated share of core_clk flops is 86.4%, 1.4 points over the plan's 85%.
+  its own; the specification shows that the lanes enter and leave stall and
+  hibernate together.
+- The gated share of core_clk flops is 86.3%, 1.3 points over the plan's 85%.
 - The regions are not fenced, so the TX and BUF trees span most of the die.
-- Hold repair put about 4,800 cells after the tree and at global route,
-  nearly all on scan shift paths.
-- A link command that finds the receive command queue full is dropped.
+- Hold repair put 1,572 cells in, after the tree and at global route, most
+  of them on input ports and the register files' inputs.
+- Fast-corner hold inside the block is thin on the scan input ports: +1.9 ps
+  on ``scan_in[6]``, whose port buffer drives the first flop's SI pin.
+- A link command that found the receive command queue full would be
+  dropped; the specification bounds the arrivals so that at most three of
+  the four entries are held.
 - Three-bit lane word counts limit how far a lane can slip.
 - Exact framing symbols are needed, so a lost word on SHP, SDP or END costs a
   Recovery.
@@ -540,12 +561,14 @@ Known weaknesses
   ``core_rst_n`` and pass the reset synchronizer's bypass.
   These are listed, not compared, by the model check, and should be timed
   on the netlist with the SPEF.
-- Through a model the scan inputs read up to 26 ps optimistic for hold at the
-  slow corner in ``func`` (13 ps at the fast corner), where they carry no
-  data.
+- Through a model the scan inputs read up to 24.1 ps optimistic for hold at
+  the slow corner (12.0 ps at the fast corner), where they carry no data.
+- Through the slow-corner models ``up_rxd_tready`` reads 12.4 ps optimistic
+  for hold, more than the model check allows (see Checks of the views).
 - A tool that cannot read the ``_min.lib`` copy as the min library times
-  hold at the outputs on the latest path, up to 170 ps optimistic.
+  hold at the outputs on the latest path, up to 170 ps optimistic on the
+  views of the sign-off run at 43bd9f8 (not measured on the release views).
 - The M9 obstruction covers the whole block, pins included, so the chip meets
   the supply pins from above, or with M9 straps that lie exactly on them.
-- The views and every figure marked (release) come from the sign-off run at
-  43bd9f8 and will be made again from the release run.
+- The register files' timing, power and IR figures rest on their typical
+  view and are estimates.

@@ -97,6 +97,30 @@ routing.
      - 275 router violations at 90% of iteration 1 when stopped
      - not run
      - 718 cells added
+   * - eco_hold15, second job
+     - ECO on the c0e8ec1 build, neighbours' nets cleared: stopped after DRT-1231
+     - not measured (route stopped)
+     - not measured
+     - not measured (route stopped)
+     - 2,769 router violations in the retry's first iteration when stopped
+     - not run
+     - 596 cells added
+   * - eco_hold15, third job
+     - routed ECO on the release database: route did not converge
+     - not measured (not extracted)
+     - not measured
+     - not measured (not extracted)
+     - 89 router violations after 64 iterations
+     - not run
+     - 535 cells added
+   * - eco_hold15, metal-free pass
+     - two port buffers to RVT on the release database: ECO PASS, signed
+     - +23.1 (stage's own timing, slow corner)
+     - 0
+     - +1.9 (stage's own timing, fast corner)
+     - no wire routed
+     - not run
+     - 2 cells swapped, none added
    * - signoff_closure
      - GDS from a clean checkout of c0e8ec1, whole sign-off at 21b7067: SIGNOFF OPEN (die area)
      - +19.0 (sign-off, slow corner)
@@ -113,3 +137,11 @@ routing.
      - not run
      - 4,681 (739 front end, 3,868 on M1 to M5, 74 on vias)
      - not measured
+   * - release_1_0
+     - GDS from a clean checkout of 71c480c with the outline pinned, metal-free ECO, whole sign-off at dc42258: SIGNOFF PASS
+     - +23.1 (sign-off, slow corner)
+     - 0
+     - +1.9 (sign-off, fast corner)
+     - routing 0
+     - 0 in the sign-off's draw (two M5.W.3 edges before the trunk rule was narrowed)
+     - 6,345 um2 of cells in a 158.42 x 106.34 um die

@@ -12,25 +12,30 @@ in [doc/integration.rst](doc/integration.rst).
 
 ![Routed design](runs/galliwasp_routed.png)
 
-The design is not signed off yet: one goal is open.
-The layout was built from a clean checkout at commit c0e8ec1 (synthesis to
-GDS in 103 minutes), and `make signoff` ran the whole sign-off on it in both
-modes at every corner from a checkout of commit 21b7067, which changes no
-stage input.
-The build folder was carried over, and its synthesis outputs were made again
-after a rebuild had been started and stopped
-([runs/signoff_closure.rst](runs/signoff_closure.rst)).
-Its last line read
-`SIGNOFF OPEN galliwasp (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
-The one open row in [signoff/pending](signoff/pending) is the die area: the
-die (158.501 x 106.393 um) is 16,863 um2 against the 16,850 um2 outline
-recorded at RTL freeze, 0.08% over, because the outline follows
-CORE_UTILIZATION from the synthesized area, which grew with the Recovery
-restart below.
+The design is signed off at commit dc42258, the candidate for release 1.0.
+`make signoff` ran the whole sign-off in both modes at every corner on the
+signed database of that commit and ended
+`SIGNOFF PASS galliwasp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+Release 1.0 is not declared yet, and no tag is set: of the hand-off views'
+own checks, the abstract check passes, but the timing-model check fails at
+the slow corner, where both models read `up_rxd_tready`'s hold 12.4 ps more
+optimistic than the block against the 10 ps allowed.
+The layout was built from synthesis to GDS in a fresh clone of 71c480c with
+an empty build folder; the clone was then brought forward to dc42258, whose
+changes after 71c480c touch the flow's finishing step, the ECO stage and the
+sign-off's choice of database, and `make` redid those two stages in the same
+build folder
+([release_1_0](runs/release_1_0.rst)).
+The signed database is the ECO stage's metal-free pass on the routed base
+database: two scan input port buffers went to their RVT twins to clear hold
+misses of up to 3.0 ps ([eco_hold15](runs/eco_hold15.rst)).
 The project's own checks (scan shift, four-state, clock plan, cell report,
-mutant equivalence) passed on the same database.
+mutant equivalence) passed on the same database, and `make views` built the
+hand-off views from it.
 Timing of paths through the register files, power and IR drop rest on the
 macros' typical-only views and are estimates.
+Commits after dc42258 change only this README, doc/integration.rst, runs/
+and signoff/pending.
 
 The RTL was frozen at commit 3ec1327 (see the specification's section RTL
 freeze).
@@ -48,27 +53,28 @@ Figures that rest on the register files' typical-only views are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained throughput (`packet_cycles`) | at most 460 core cycles per 1,024-byte packet | 459.89 | whole run at 21b7067 (bench +test=workload) |
-| Acknowledgement latency (`ack_ns`) | at most 50 ns | 31.5 ns | whole run at 21b7067 (bench +test=ack) |
-| Bench runs | all twelve pass | 12 of 12, also on both netlists from three random starts and all ones | whole run at 21b7067 |
-| Coverage | 90% of lines and branches | 96.5% of lines, 95.7% of branches | whole run at 21b7067 |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20; three survivors proved equivalent by `make equiv` | whole run at 21b7067 |
-| Setup slack, every mode and corner | not negative | +19.0 ps (func, slow corner, up_txd_tvalid to upstream_tx); +312.2 ps in shift | whole run at 21b7067 |
-| Hold slack, every mode and corner | not negative | +6.3 ps (fast corner, scan_in[6] to an SI pin) | whole run at 21b7067 |
-| core_clk insertion and skew | at most 350 ps and 80 ps | 308.4 ps and 50.1 ps (slow corner, extracted) | `make clock-plan` in the whole run at 21b7067 |
-| Lane clock insertion and skew | at most 350 ps and 80 ps | 200.6 ps and 13.7 ps (tx_wclk), 158.1 ps and 14.1 ps at most (rx_wclk) | `make clock-plan` in the whole run at 21b7067 |
-| Gated share of core_clk flops | at least 85% | 86.3% (4,542 of 5,260) | `make clock-plan` in the whole run at 21b7067 |
-| Gate enable slack | not negative | +129.3 ps setup and +300.7 ps hold at least, each lane gate's own enable included | `make clock-plan` in the whole run at 21b7067 |
-| SLVT share | at most 32% of cells | 10.8% | `make cell-report` in the whole run at 21b7067 |
-| Utilization | 56% at the floorplan | 56.8% at the floorplan, 59.0% final | `make cell-report` in the whole run at 21b7067 |
-| Die area (goal of the locked limits) | at most 16,850 um2 | 16,863 um2 (open) | whole run at 21b7067 |
-| Hold cells | (review: under 1,000) | 1,622 (1,488 after the tree, 134 at global route), 4,845 before | [scan_hold](runs/scan_hold.rst) |
-| Static IR drop | at most 3% per rail | 1.55% VDD, 1.37% VSS (estimate) | whole run at 21b7067 |
-| Power on the workload | reported | 103.1 mW at the typical corner (estimate) | whole run at 21b7067 |
-| DRC | clean | sign-off: 0 markers in its draw of 36 windows; the platform's deck over the whole die: 4,681 markers in 37 of its 258 rules (open, [drc_full](runs/drc_full.rst)) | whole run at 21b7067, `make drc` |
-| Port buffers | every switching port | every port buffered | whole run at 21b7067 |
-| RTL comparison | proved | passed with the merged, widened and copied registers listed under `[[retimed]]` | whole run at 21b7067 |
-| Synthesized cells | about 50,000 (estimate) | 38,843 counted by the sign-off, 35,588 without buffers and ties in the flow's statistics; the count is below the estimate, and the specification corrects its planned size to about 36,000 | whole run at 21b7067 |
+| Sustained throughput (`packet_cycles`) | at most 460 core cycles per 1,024-byte packet | 459.89 | release run (dc42258), bench +test=workload |
+| Acknowledgement latency (`ack_ns`) | at most 50 ns | 31.5 ns | release run (dc42258), bench +test=ack |
+| Bench runs | all twelve pass | 12 of 12, also on both netlists from three random starts and all ones | release run (dc42258) |
+| Coverage | 90% of lines and branches | 96.5% of lines, 95.7% of branches | release run (dc42258) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20; three survivors proved equivalent by `make equiv`, mutant 29 open | release run (dc42258) |
+| Setup slack, every mode and corner | not negative | +23.1 ps (func, slow corner, up_rxd_tready to upstream_rx); +321.7 ps in shift | release run (dc42258) |
+| Hold slack, every mode and corner | not negative | +1.9 ps (fast corner, scan_in[6] to an SI pin), after the ECO's two RVT swaps | release run (dc42258) |
+| core_clk insertion and skew | at most 350 ps and 80 ps | 300.9 ps and 42.8 ps (slow corner, extracted) | `make clock-plan` in the release run (dc42258) |
+| Lane clock insertion and skew | at most 350 ps and 80 ps | 198.1 ps and 21.5 ps (tx_wclk), 155.7 ps and 11.8 ps at most (rx_wclk) | `make clock-plan` in the release run (dc42258) |
+| Gated share of core_clk flops | at least 85% | 86.3% (4,542 of 5,260) | `make clock-plan` in the release run (dc42258) |
+| Gate enable slack | not negative | +264.0 ps setup and +295.7 ps hold at least, each lane gate's own enable included | `make clock-plan` in the release run (dc42258) |
+| SLVT share | at most 32% of cells | 10.8% | `make cell-report` in the release run (dc42258) |
+| Utilization | 56% at the floorplan | 57.0% at the floorplan (taps and clock gates counted; synthesized cells with scan flops 56.2%), 59.2% final | `make cell-report` in the release run (dc42258) |
+| Die area (goal of the locked limits) | at most 16,850 um2 | 16,847 um2 (158.423 x 106.341 um) | release run (dc42258) |
+| Hold cells | (review: under 1,000) | 1,572 from the flow (1,473 after the tree, 99 at global route), none added by the ECO (open) | [release_1_0](runs/release_1_0.rst) |
+| Static IR drop | at most 3% per rail | 1.51% VDD, 1.21% VSS (estimate) | release run (dc42258) |
+| Power on the workload | reported | 103.2 mW at the typical corner (estimate) | release run (dc42258) |
+| DRC | clean | sign-off: 0 markers in its draw of 36 windows; the platform's deck over the whole die: 4,681 markers on the c0e8ec1 build (open, [drc_full](runs/drc_full.rst)) | release run (dc42258), `make drc` |
+| Port buffers | every switching port | every port buffered | release run (dc42258) |
+| RTL comparison | proved | passed with the merged, widened and copied registers listed under `[[retimed]]` | release run (dc42258) |
+| Synthesized cells | about 50,000 (estimate) | 38,843 counted by the sign-off, 35,588 without buffers and ties in the flow's statistics; the count is below the estimate, and the specification corrects its planned size to about 36,000 | release run (dc42258) |
+| Hand-off views | built from the signed database, both own checks pass | all built; abstract check passes; model check passes for func TT, func FF and shift FF and fails for func SS and shift SS on `up_rxd_tready` hold (12.4 ps optimistic, 10 ps allowed) (open) | `make views views-check views-selftest` in the release run (dc42258) |
 
 ## Building and checking
 
@@ -94,15 +100,15 @@ report, each with its self-test, and the DRC count's self-test.
 | `make model` | reference model check and both Murphi models (outside CI) |
 | `make bench` | the testbench, coverage and mutants on the RTL through `signoff` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow, one database a stage, each rerun when the content of its inputs changes |
-| `make signoff` | builds the GDS, then runs `signoff run signoff/galliwasp.toml --record` (which rewrites runs/signoff.csv) and the project's own checks below; fails if any of them fails |
+| `make signoff` | builds the GDS and the signed database (`make eco-signed`: the ECO stage's metal-free pass at a 1 ps hold target, variant `eco`), then runs `signoff run signoff/galliwasp.toml --record` on it (which rewrites runs/signoff.csv) and the project's own checks below; fails if any of them fails |
 | `make scan-shift` | shifts a pattern through all 13 scan chains of the final netlist (Icarus) |
 | `make four-state` | RTL from unknown states through reset in Icarus; no control output may stay unknown |
 | `make clock-plan` | insertion, skew, gated share and enable slack of every clock at the slow corner |
 | `make cell-report` | utilization at the floorplan and final, and the final SLVT share (at most 32%) |
 | `make check-floorplan` | the project's floorplan and scan check on the placed design |
 | `make equiv` | proves the three mutants that no bench can catch equivalent to the RTL (Yosys and ABC, about 4 minutes, run by `make signoff`) |
-| `make drc` | the platform's KLayout deck over the whole final GDS in 48 overlapping windows (outside CI, about 80 minutes at 6 jobs) |
-| `make eco ECO_SOURCE_VARIANT=A ECO_VARIANT=B` | hold repair on a routed database, incremental route, extraction and one-corner timing of both modes; fails on any loss |
+| `make drc` | the platform's KLayout deck over the whole signed GDS in 48 overlapping windows (outside CI, about 80 minutes at 6 jobs) |
+| `make eco ECO_SOURCE_VARIANT=A ECO_VARIANT=B` | hold repair on a routed database: hold cells with an incremental route (`ECO_KIND=route`, the default) or RVT swaps with no wire change (`ECO_KIND=swap`), then extraction and one-corner timing of both modes; fails on any loss |
 | `make views`, `make views-check` | hand-off views of the signed-off database and their own checks (see [doc/integration.rst](doc/integration.rst)) |
 
 Each own check has a self-test target (`four-state-selftest`,
@@ -122,19 +128,27 @@ full-size RTL of every unit, the testbench with all twelve runs passing,
 coverage and mutants in CI, the constraints of both modes, scan chains
 stitched by location and put in clock order after the tree, the planned
 core_clk trunk within its clock plan, the grid with M6 and M7 straps, routing,
-GDS and a whole sign-off run in both modes at every corner
-([signoff_closure](runs/signoff_closure.rst)).
-This round closed:
+GDS, the whole sign-off in both modes at every corner with SIGNOFF PASS, and
+the hand-off views with their own checks
+([release_1_0](runs/release_1_0.rst)).
+The closure work closed:
 
 - The locked limits of 50,000 cells and the die-area goal are copied and the
-  lock check passes; the rows cells_limit and planned_size are gone, because
-  the specification's planned size is corrected at EB_DEPTH 24.
-- Hold cells fell from 4,845 to 1,622 and the final utilization from 61.2% to
-  59.0%: the chains are put in clock order leaf by leaf after the tree, and
-  short links get an RVT launch flop ([scan_hold](runs/scan_hold.rst)).
-  The aim of fewer than 1,000 is not reached: 601 cells after the tree delay
-  input ports and 495 the register files' inputs, which the scan order cannot
-  change.
+  lock check passes. The floorplan pins the outline frozen with the RTL, so
+  the die is 16,847 um2 against the goal of 16,850 um2.
+- Hold cells fell from 4,845 to 1,572 and the final utilization from 61.2% to
+  59.2%: the chains are put in clock order leaf by leaf after the tree,
+  and short links get an RVT launch flop ([scan_hold](runs/scan_hold.rst)).
+  The aim of fewer than 1,000 is not reached: the input ports and the
+  register files' inputs need about 1,100 cells by themselves, which the scan
+  order cannot change.
+- The ECO stage routes, extracts and times every corner of both modes before
+  it accepts a repair, and fails on any loss of slack
+  ([eco_hold15](runs/eco_hold15.rst)). Its metal-free pass gave the signed
+  database.
+- The trunk rule's doubled width on M5 broke the deck's M5.W.3 on ten trunk
+  jogs; the finishing step narrows the rule to the layer's own width before
+  the final database and GDS are written.
 - The four lane gates share one enable, which the specification now shows is
   sound (one lane command, one registered ready set, MK0 on all lanes only
   after all four PHYs are ready); a bench check in every run holds the lanes
@@ -150,32 +164,37 @@ This round closed:
   specified; the lane step failed and was fixed in the RTL at 9f21fd5
   ([lane_reset_recovery](runs/lane_reset_recovery.rst)).
 
-Open (the first stands in [signoff/pending](signoff/pending)):
+Open (each stands in [signoff/pending](signoff/pending) under a key of the
+project's own):
 
-- The die is 16,863 um2 against the goal of 16,850 um2. The next build pins
-  the die to the frozen 158.423 x 106.341 um outline instead of deriving it
-  from CORE_UTILIZATION; that build has not been run.
-- The platform's DRC deck over the whole die reports 4,681 markers
-  ([drc_full](runs/drc_full.rst)): 739 on front-end layers that only the
-  kit's standard cells draw, and most of the rest on M1, V1, M4 and M5
-  corner, end-cap and parallel-run-length rules that the router's technology
-  LEF does not carry. None was fixed. The sign-off's own DRC stays the
-  verdict and found no marker.
-- The ECO stage (`make eco`) was reworked so that it routes, extracts and
-  times every corner of both modes before accepting a repair
-  ([eco_hold15](runs/eco_hold15.rst)). Its real job on the 43bd9f8 database
-  (every fast-corner hold slack to at least 15 ps) put 718 hold cells in, but
-  its detailed route was stopped twice before it ended (once after DRT-1231
-  on a net that the repair had not touched), so no result was timed or
-  signed off, and the stage is not proven.
+- Release 1.0: the views' timing-model check fails at the slow corner in
+  both modes on one port, `up_rxd_tready`, whose hold the model reads
+  12.4 ps more optimistic than the block (59.1 ps against 71.5 ps) where
+  10 ps is allowed; its setup reads 11.5 ps more pessimistic. The other
+  three models and the abstract check pass. The cause was not found.
+
+- The platform's DRC deck over the whole die reported 4,681 markers on the
+  c0e8ec1 build ([drc_full](runs/drc_full.rst)): 739 on front-end layers
+  that only the kit's standard cells draw, and most of the rest on M1, V1, M4
+  and M5 corner, end-cap and parallel-run-length rules that the router's
+  technology LEF does not carry. None was fixed, and the release GDS was not
+  run through it. The sign-off's own DRC stays the verdict.
+- Hold cells: 1,572, above the aim of 1,000 (see above).
+- Hold margin is thin: +1.9 ps at the fast corner on the scan_in[6] port path
+  after the metal-free ECO pass. The routed ECO pass, which would lift every
+  fast-corner hold slack to 15 ps, put 535 cells in on the release database,
+  but its detailed route ended at 89 violations on clock nets with
+  non-default rules beside the rails, so it is not proven.
 - The TX regional gate's 18-cycle bound is checked by a probe outside the
   bench, not in every run, and mutant 29 (the idle count stuck so that TX
   never closes) still survives, because it changes nothing at the ports.
-- Hold margin is thin: +6.3 ps at the fast corner on the scan_in[6] port path.
 
 Weaknesses known and left as they are:
 
-- The gated share of core_clk flops is 86.3%, 1.3 points over the plan's 85%.
+- The trunk script (flow/cts_trunk.tcl) still asks for the doubled width on
+  M5 to M7; the finishing step corrects it, and the script changes at the
+  next rebuild from the clock tree.
+- The gated share of core_clk flops is 86.3%, just over the plan's 85%.
 - The regions are not fenced, so the TX and BUF trees span most of the die.
 - Three-bit lane word counts limit how far a lane can slip.
 - Exact framing symbols are needed, so a lost word on SHP, SDP or END costs a
