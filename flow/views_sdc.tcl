@@ -193,15 +193,6 @@ foreach entry $recorded {
   set comment [comment_above $line]
   set note ""
 
-  set model_arguments $arguments
-  if {$command eq "set_driving_cell"} {
-    set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [$clock sources] 0] }]
-    set model_arguments [lreplace $arguments end end [lmap port [lindex $arguments end] {
-      if {[get_full_name $port] in $clock_ports} continue
-      set port
-    }]]
-  }
-
   set resolved [list [list $command $arguments $note]]
   if {$command in {set_input_delay set_output_delay}} {
     set resolved [resolve_port_delay $command $arguments]
@@ -215,7 +206,7 @@ foreach entry $recorded {
       set last_comment $comment
     }
     if {$command eq "set_driving_cell"} {
-      lappend model_lines "# the clock ports have no driver in this copy, from which the timing model is written,\n# because the chip's clock tree drives them and a model written with one would count its delay in every arc"
+      lappend model_lines "# no port has a driver in this copy, from which the timing model is written: the chip's own\n# drivers and clock tree drive them, and a model written with one counts its delay into every arc\n# (on the clock ports about 25 ps, on a data input the driver's delay into that input's load)"
     }
     if {$note ne "" && $note ni $notes_written} {
       lappend lines "# $note"
@@ -224,7 +215,7 @@ foreach entry $recorded {
     }
     lappend lines [join [concat $command [lmap argument $arguments { render $argument }]]]
     if {$command eq "set_driving_cell"} {
-      lappend model_lines [join [concat $command [lmap argument $model_arguments { render $argument }]]]
+      # left out of the model's copy
     } else {
       lappend model_lines [lindex $lines end]
     }
