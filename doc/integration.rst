@@ -44,7 +44,7 @@ run's sign-off had extracted the signed database.
      - ``galliwasp_func_SS.lib``, ``_func_TT``, ``_func_FF``,
        ``_shift_SS``, ``_shift_FF``, each with its ``_min.lib`` copy
      - ``write_timing_model``, one corner a session, from the stand-alone SDC
-       of the mode and corner without drivers on the clock ports, then
+       of the mode and corner without drivers on any port, then
        corrected as described under Timing models
    * - stand-alone SDC
      - ``galliwasp_MODE_CORNER.sdc`` for the same five
@@ -357,8 +357,10 @@ Each model is written by ``write_timing_model`` in a session that loads one
 corner only, because with several loaded the fast model takes the slow
 corner's clock-to-output.
 The session reads a copy of the stand-alone SDC of its mode and corner that
-puts no driver on the clock ports, because the chip's clock tree drives them
-and a model written with one would count that driver's delay in every arc.
+puts no driver on any port, because the chip's own drivers and clock tree
+drive them and a model written with one counts that driver's delay into every
+arc: about 25 ps on a clock port, and on a data input its delay into that
+input's load, which the chip's driver then adds a second time.
 A model holds the clock insertion of each clock pin (``min_clock_tree_path``
 and ``max_clock_tree_path``), a setup and a hold arc from each data input to
 its clock, and a clock-to-output arc to each output.
@@ -471,18 +473,12 @@ A port whose worst setup path is bounded by ``set_max_delay`` is listed but
 not compared, because a model cannot carry a bound that ignores the clock
 latency.
 
-On the release views the abstract check passed and the model check did not.
+On the release views both checks passed.
 The abstract matched the database in size and in all 626 pins, with 14
 ``VDD`` and 15 ``VSS`` M9 straps each inside its pin and every layer from M1
 to M9 covered.
 The models differed from the block as follows (model slack less block slack,
 positive where the model is optimistic).
-Three models passed; the two at the slow corner failed on one port, where
-the model reads ``up_rxd_tready``'s hold 12.4 ps more optimistic than the
-block (59.1 ps in the block, 71.5 ps in the model) against the 10 ps
-allowed, and its setup 11.5 ps more pessimistic.
-The cause was not found; until it is, ``up_rxd_tready`` should be timed on
-the netlist with the SPEF at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -492,44 +488,46 @@ the netlist with the SPEF at the slow corner.
      - Hold, data ports
      - Setup, scan ports
      - Hold, scan ports
-     - Verdict
    * - ``func`` SS
-     - -11.5 to +8.1 ps
-     - -49.5 to +12.4 ps
-     - -27.2 to +15.2 ps
-     - -58.3 to +24.1 ps
-     - fail (``up_rxd_tready`` hold)
+     - -1.7 to +8.1 ps
+     - -49.5 to +3.2 ps
+     - -2.1 to +15.2 ps
+     - -58.3 to +3.1 ps
    * - ``func`` TT
-     - -7.8 to +6.4 ps
-     - -35.6 to +8.2 ps
-     - -16.8 to +15.4 ps
-     - -45.6 to +16.4 ps
-     - pass
+     - -0.3 to +6.4 ps
+     - -35.6 to +1.3 ps
+     - -2.8 to +15.4 ps
+     - -45.6 to +3.8 ps
    * - ``func`` FF
-     - -5.4 to +5.8 ps
-     - -29.1 to +5.6 ps
-     - -12.5 to +15.4 ps
-     - -39.6 to +12.0 ps
-     - pass
+     - 0.0 to +5.8 ps
+     - -29.1 to +0.7 ps
+     - -3.2 to +15.4 ps
+     - -39.6 to +3.7 ps
    * - ``shift`` SS
-     - -11.5 to +8.1 ps
-     - -49.5 to +12.4 ps
-     - -27.2 to +15.2 ps
-     - -58.3 to +24.1 ps
-     - fail (``up_rxd_tready`` hold)
+     - -1.7 to +8.1 ps
+     - -49.5 to +3.2 ps
+     - -2.1 to +15.2 ps
+     - -58.3 to +3.1 ps
    * - ``shift`` FF
-     - -5.5 to +5.9 ps
-     - -29.1 to +5.6 ps
-     - -12.5 to +15.4 ps
-     - -39.6 to +12.0 ps
-     - pass
+     - 0.0 to +5.9 ps
+     - -29.1 to +0.7 ps
+     - -3.2 to +15.4 ps
+     - -39.6 to +3.7 ps
+
+The first build of the release views wrote the models with the BUFx4 driver
+still on the data inputs, and the model check failed at the slow corner on
+``up_rxd_tready``, whose hold the model read 12.4 ps more optimistic than the
+block (10 ps allowed) and its setup 11.5 ps more pessimistic: the driver's
+delay into that input's load was in the model's arcs, and the wrapper's
+driver added it again. With no driver on any port (60088b1) every model
+passed.
 
 The model reads pessimistic hold at the outputs, by up to 49.5 ps on the data
 ports at the slow corner and 29.1 ps at the fast one, because its output
 budgets count from the late clock arrival.
 The optimistic end is set by the clock pin's driver (about 8 ps at the slow
-corner) and, on the scan inputs, by the derate cost that is taken from one
-path only.
+corner) on the outputs' setup, and the scan outputs read up to 15.4 ps
+optimistic for setup.
 
 Known weaknesses
 ----------------
@@ -561,10 +559,8 @@ Known weaknesses
   ``core_rst_n`` and pass the reset synchronizer's bypass.
   These are listed, not compared, by the model check, and should be timed
   on the netlist with the SPEF.
-- Through a model the scan inputs read up to 24.1 ps optimistic for hold at
-  the slow corner (12.0 ps at the fast corner), where they carry no data.
-- Through the slow-corner models ``up_rxd_tready`` reads 12.4 ps optimistic
-  for hold, more than the model check allows (see Checks of the views).
+- Through a model the scan outputs read up to 15.4 ps optimistic for setup,
+  where they carry no data in ``func``.
 - A tool that cannot read the ``_min.lib`` copy as the min library times
   hold at the outputs on the latest path, up to 170 ps optimistic on the
   views of the sign-off run at 43bd9f8 (not measured on the release views).

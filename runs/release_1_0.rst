@@ -1,9 +1,9 @@
 Release run: pinned outline, last fixes, the whole sign-off and the views
 =========================================================================
 
-This is the run of the candidate for release 1.0, commit dc42258. It signed
-off; release 1.0 is not declared, because the views' timing-model check
-fails on one port (see Views).
+This is the run of release 1.0, commit 60088b1 (tag v1.0): the signed
+database passed the whole sign-off, every own check, and both own checks of
+the hand-off views.
 
 Build
 -----
@@ -186,7 +186,7 @@ the flavour of two port buffers.
 Views
 -----
 
-``make views`` ran in the same clone at dc42258 on the signed database and
+``make views`` first ran in the same clone at dc42258 on the signed database and
 the sign-off's extraction of it, and built every view (GDS, abstract LEF,
 netlist, SPEF at three corners, five timing models with their min copies,
 five stand-alone SDCs and the clock plan report). Then
@@ -196,17 +196,41 @@ five stand-alone SDCs and the clock plan report). Then
   the east M4, 180 on the west M4, 77 on the north M5, 28 on the south M5),
   14 VDD and 15 VSS M9 straps each inside a pin shape, obstructions over the
   whole die on M1 to M9.
-- MODEL CHECK PASS for func TT, func FF and shift FF.
-- MODEL CHECK FAIL for func SS and shift SS, one miss each::
+- MODEL CHECK PASS for func TT, func FF and shift FF, and MODEL CHECK FAIL
+  for func SS and shift SS, one miss each::
 
       miss: up_rxd_tready hold: block 59.1 ps, model 71.5 ps (+12.4)
 
-  The model reads that port 12.4 ps more optimistic for hold than the
-  block, against the 10 ps allowed, and 11.5 ps more pessimistic for setup.
-  ``up_rxd_tready`` also carries the block's worst setup path at SS. The
-  cause was not found in this run, and the tolerance stays as derived.
-- views self-test: a moved pin, a missing pin, a missing M8 obstruction,
-  supply pins on M8, a model with reg_req 100 ps late and a missing model
-  were each caught.
+  The model read that port 12.4 ps more optimistic for hold than the block,
+  against the 10 ps allowed, and 11.5 ps more pessimistic for setup, so its
+  data arrived about 12 ps later through the model. The model's SDC kept the
+  BUFx4 driver on every data input, so the model's arcs held the driver's
+  delay into each input's load, and the wrapper's own BUFx4 added it again;
+  ``up_rxd_tready`` has the largest such load.
 
-Release 1.0 needs both checks to pass, so it is not declared.
+At 60088b1 the models are written with no driver on any port, and
+``make views views-check`` rebuilt the SDCs and models and passed every
+check (the flat block's slack files were kept):
+
+- LEF CHECK PASS, as above.
+- MODEL CHECK PASS for all five models. The data ports now read within
+  8.1 ps optimistic for setup (rmmi_tx_data0[11] at SS, from the clock pin's
+  driver) and 3.2 ps for hold; the scan inputs, which read up to 24.1 ps
+  optimistic for hold before, read 3.8 ps at most.
+- ``make views-selftest`` on the new models: a moved pin, a missing pin, a
+  missing M8 obstruction, supply pins on M8, a model with reg_req 100 ps late
+  and a missing model were each caught.
+
+The tolerance was not changed. doc/integration.rst gives each model's
+spread.
+
+Not checked
+-----------
+
+- The whole-die DRC of the release GDS (``make drc``), see Own checks.
+- Whether the 89 violations that the routed ECO pass left were already in the
+  router's view of the source: ``drt::check_drc`` on the source was stopped
+  by the machine while three routers ran.
+- ``make signoff`` was not run again at 60088b1; the commits after b9bff6f
+  change only flow/eco.mk (the signed variant's defaults, found current by
+  ``make``) and flow/views_sdc.tcl, which the sign-off does not read.

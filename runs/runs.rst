@@ -138,7 +138,7 @@ routing.
      - 4,681 (739 front end, 3,868 on M1 to M5, 74 on vias)
      - not measured
    * - release_1_0
-     - GDS from a clean checkout of 71c480c with the outline pinned, metal-free ECO, whole sign-off at dc42258: SIGNOFF PASS
+     - release 1.0 (60088b1): GDS from a clean checkout of 71c480c with the outline pinned, metal-free ECO, SIGNOFF PASS, views and both view checks passed
      - +23.1 (sign-off, slow corner)
      - 0
      - +1.9 (sign-off, fast corner)

@@ -12,29 +12,29 @@ in [doc/integration.rst](doc/integration.rst).
 
 ![Routed design](runs/galliwasp_routed.png)
 
-The design is signed off at commit dc42258, the candidate for release 1.0.
+Release 1.0 is commit 60088b1, tagged `v1.0`, and it is signed off.
 `make signoff` ran the whole sign-off in both modes at every corner on the
-signed database of that commit and ended
-`SIGNOFF PASS galliwasp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
-Release 1.0 is not declared yet, and no tag is set: of the hand-off views'
-own checks, the abstract check passes, but the timing-model check fails at
-the slow corner, where both models read `up_rxd_tready`'s hold 12.4 ps more
-optimistic than the block against the 10 ps allowed.
-The layout was built from synthesis to GDS in a fresh clone of 71c480c with
-an empty build folder; the clone was then brought forward to dc42258, whose
-changes after 71c480c touch the flow's finishing step, the ECO stage and the
-sign-off's choice of database, and `make` redid those two stages in the same
-build folder
+signed database and ended
+`SIGNOFF PASS galliwasp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
+and `make views views-check views-selftest` built the hand-off views from
+that database and passed both of their own checks
 ([release_1_0](runs/release_1_0.rst)).
+The layout was built from synthesis to GDS in a fresh clone of 71c480c with
+an empty build folder. The clone was then brought forward, commit by commit,
+to 60088b1 with `git pull --ff-only`, and `make` redid only the stages
+whose inputs changed: the flow's finishing step and the ECO stage.
+The sign-off command ran at b9bff6f, its own checks at dc42258 and the views
+at 60088b1, all in that clone; the commits between change only the ECO
+stage's defaults (flow/eco.mk, which `make` found current) and the views'
+SDC writer (flow/views_sdc.tcl), neither of which the sign-off reads.
 The signed database is the ECO stage's metal-free pass on the routed base
 database: two scan input port buffers went to their RVT twins to clear hold
 misses of up to 3.0 ps ([eco_hold15](runs/eco_hold15.rst)).
 The project's own checks (scan shift, four-state, clock plan, cell report,
-mutant equivalence) passed on the same database, and `make views` built the
-hand-off views from it.
+mutant equivalence) passed on the same database.
 Timing of paths through the register files, power and IR drop rest on the
 macros' typical-only views and are estimates.
-Commits after dc42258 change only this README, doc/integration.rst, runs/
+Commits after 60088b1 change only this README, doc/integration.rst, runs/
 and signoff/pending.
 
 The RTL was frozen at commit 3ec1327 (see the specification's section RTL
@@ -53,28 +53,28 @@ Figures that rest on the register files' typical-only views are estimates.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Sustained throughput (`packet_cycles`) | at most 460 core cycles per 1,024-byte packet | 459.89 | release run (dc42258), bench +test=workload |
-| Acknowledgement latency (`ack_ns`) | at most 50 ns | 31.5 ns | release run (dc42258), bench +test=ack |
-| Bench runs | all twelve pass | 12 of 12, also on both netlists from three random starts and all ones | release run (dc42258) |
-| Coverage | 90% of lines and branches | 96.5% of lines, 95.7% of branches | release run (dc42258) |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20; three survivors proved equivalent by `make equiv`, mutant 29 open | release run (dc42258) |
-| Setup slack, every mode and corner | not negative | +23.1 ps (func, slow corner, up_rxd_tready to upstream_rx); +321.7 ps in shift | release run (dc42258) |
-| Hold slack, every mode and corner | not negative | +1.9 ps (fast corner, scan_in[6] to an SI pin), after the ECO's two RVT swaps | release run (dc42258) |
-| core_clk insertion and skew | at most 350 ps and 80 ps | 300.9 ps and 42.8 ps (slow corner, extracted) | `make clock-plan` in the release run (dc42258) |
-| Lane clock insertion and skew | at most 350 ps and 80 ps | 198.1 ps and 21.5 ps (tx_wclk), 155.7 ps and 11.8 ps at most (rx_wclk) | `make clock-plan` in the release run (dc42258) |
-| Gated share of core_clk flops | at least 85% | 86.3% (4,542 of 5,260) | `make clock-plan` in the release run (dc42258) |
-| Gate enable slack | not negative | +264.0 ps setup and +295.7 ps hold at least, each lane gate's own enable included | `make clock-plan` in the release run (dc42258) |
-| SLVT share | at most 32% of cells | 10.8% | `make cell-report` in the release run (dc42258) |
-| Utilization | 56% at the floorplan | 57.0% at the floorplan (taps and clock gates counted; synthesized cells with scan flops 56.2%), 59.2% final | `make cell-report` in the release run (dc42258) |
-| Die area (goal of the locked limits) | at most 16,850 um2 | 16,847 um2 (158.423 x 106.341 um) | release run (dc42258) |
+| Sustained throughput (`packet_cycles`) | at most 460 core cycles per 1,024-byte packet | 459.89 | release run (60088b1), bench +test=workload |
+| Acknowledgement latency (`ack_ns`) | at most 50 ns | 31.5 ns | release run (60088b1), bench +test=ack |
+| Bench runs | all twelve pass | 12 of 12, also on both netlists from three random starts and all ones | release run (60088b1) |
+| Coverage | 90% of lines and branches | 96.5% of lines, 95.7% of branches | release run (60088b1) |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 27 of 30, 19 of 20; three survivors proved equivalent by `make equiv`, mutant 29 open | release run (60088b1) |
+| Setup slack, every mode and corner | not negative | +23.1 ps (func, slow corner, up_rxd_tready to upstream_rx); +321.7 ps in shift | release run (60088b1) |
+| Hold slack, every mode and corner | not negative | +1.9 ps (fast corner, scan_in[6] to an SI pin), after the ECO's two RVT swaps | release run (60088b1) |
+| core_clk insertion and skew | at most 350 ps and 80 ps | 300.9 ps and 42.8 ps (slow corner, extracted) | `make clock-plan` in the release run (60088b1) |
+| Lane clock insertion and skew | at most 350 ps and 80 ps | 198.1 ps and 21.5 ps (tx_wclk), 155.7 ps and 11.8 ps at most (rx_wclk) | `make clock-plan` in the release run (60088b1) |
+| Gated share of core_clk flops | at least 85% | 86.3% (4,542 of 5,260) | `make clock-plan` in the release run (60088b1) |
+| Gate enable slack | not negative | +264.0 ps setup and +295.7 ps hold at least, each lane gate's own enable included | `make clock-plan` in the release run (60088b1) |
+| SLVT share | at most 32% of cells | 10.8% | `make cell-report` in the release run (60088b1) |
+| Utilization | 56% at the floorplan | 57.0% at the floorplan (taps and clock gates counted; synthesized cells with scan flops 56.2%), 59.2% final | `make cell-report` in the release run (60088b1) |
+| Die area (goal of the locked limits) | at most 16,850 um2 | 16,847 um2 (158.423 x 106.341 um) | release run (60088b1) |
 | Hold cells | (review: under 1,000) | 1,572 from the flow (1,473 after the tree, 99 at global route), none added by the ECO (open) | [release_1_0](runs/release_1_0.rst) |
-| Static IR drop | at most 3% per rail | 1.51% VDD, 1.21% VSS (estimate) | release run (dc42258) |
-| Power on the workload | reported | 103.2 mW at the typical corner (estimate) | release run (dc42258) |
-| DRC | clean | sign-off: 0 markers in its draw of 36 windows; the platform's deck over the whole die: 4,681 markers on the c0e8ec1 build (open, [drc_full](runs/drc_full.rst)) | release run (dc42258), `make drc` |
-| Port buffers | every switching port | every port buffered | release run (dc42258) |
-| RTL comparison | proved | passed with the merged, widened and copied registers listed under `[[retimed]]` | release run (dc42258) |
-| Synthesized cells | about 50,000 (estimate) | 38,843 counted by the sign-off, 35,588 without buffers and ties in the flow's statistics; the count is below the estimate, and the specification corrects its planned size to about 36,000 | release run (dc42258) |
-| Hand-off views | built from the signed database, both own checks pass | all built; abstract check passes; model check passes for func TT, func FF and shift FF and fails for func SS and shift SS on `up_rxd_tready` hold (12.4 ps optimistic, 10 ps allowed) (open) | `make views views-check views-selftest` in the release run (dc42258) |
+| Static IR drop | at most 3% per rail | 1.51% VDD, 1.21% VSS (estimate) | release run (60088b1) |
+| Power on the workload | reported | 103.2 mW at the typical corner (estimate) | release run (60088b1) |
+| DRC | clean | sign-off: 0 markers in its draw of 36 windows; the platform's deck over the whole die: 4,681 markers on the c0e8ec1 build (open, [drc_full](runs/drc_full.rst)) | release run (60088b1), `make drc` |
+| Port buffers | every switching port | every port buffered | release run (60088b1) |
+| RTL comparison | proved | passed with the merged, widened and copied registers listed under `[[retimed]]` | release run (60088b1) |
+| Synthesized cells | about 50,000 (estimate) | 38,843 counted by the sign-off, 35,588 without buffers and ties in the flow's statistics; the count is below the estimate, and the specification corrects its planned size to about 36,000 | release run (60088b1) |
+| Hand-off views | built from the signed database, both own checks pass | all built; abstract check and model check pass (the models read the block's port slacks within 8.1 ps optimistic on the data ports), each check fails on its broken views | `make views views-check views-selftest` in the release run (60088b1) |
 
 ## Building and checking
 
@@ -129,7 +129,7 @@ coverage and mutants in CI, the constraints of both modes, scan chains
 stitched by location and put in clock order after the tree, the planned
 core_clk trunk within its clock plan, the grid with M6 and M7 straps, routing,
 GDS, the whole sign-off in both modes at every corner with SIGNOFF PASS, and
-the hand-off views with their own checks
+the hand-off views with both of their own checks
 ([release_1_0](runs/release_1_0.rst)).
 The closure work closed:
 
@@ -166,12 +166,6 @@ The closure work closed:
 
 Open (each stands in [signoff/pending](signoff/pending) under a key of the
 project's own):
-
-- Release 1.0: the views' timing-model check fails at the slow corner in
-  both modes on one port, `up_rxd_tready`, whose hold the model reads
-  12.4 ps more optimistic than the block (59.1 ps against 71.5 ps) where
-  10 ps is allowed; its setup reads 11.5 ps more pessimistic. The other
-  three models and the abstract check pass. The cause was not found.
 
 - The platform's DRC deck over the whole die reported 4,681 markers on the
   c0e8ec1 build ([drc_full](runs/drc_full.rst)): 739 on front-end layers
