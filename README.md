@@ -25,8 +25,8 @@ to 60088b1 with `git pull --ff-only`, and `make` redid only the stages
 whose inputs changed: the flow's finishing step and the ECO stage.
 The sign-off command ran at b9bff6f, its own checks at dc42258 and the views
 at 60088b1, all in that clone; the commits between change only the ECO
-stage's defaults (flow/eco.mk, which `make` found current) and the views'
-SDC writer (flow/views_sdc.tcl), neither of which the sign-off reads.
+stage's defaults (flow/eco.mk, which `make` found current), the views' SDC
+writer (flow/views_sdc.tcl) and records, none of which the sign-off reads.
 The signed database is the ECO stage's metal-free pass on the routed base
 database: two scan input port buffers went to their RVT twins to clear hold
 misses of up to 3.0 ps ([eco_hold15](runs/eco_hold15.rst)).
