@@ -11,7 +11,7 @@ Its ports and registers are specified in the interface specification, and its
 design, timing targets and floorplan in the specification.
 
 Figures in these notes come from the release run of release 1.0 (commit
-dc42258), whose signed database passed the whole sign-off in both modes at
+60088b1), whose signed database passed the whole sign-off in both modes at
 every corner, and from the views that ``make views`` built from it.
 
 Views
