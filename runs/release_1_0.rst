@@ -231,6 +231,15 @@ Not checked
 - Whether the 89 violations that the routed ECO pass left were already in the
   router's view of the source: ``drt::check_drc`` on the source was stopped
   by the machine while three routers ran.
-- ``make signoff`` was not run again at 60088b1; the commits after b9bff6f
-  change only flow/eco.mk (the signed variant's defaults, found current by
-  ``make``) and flow/views_sdc.tcl, which the sign-off does not read.
+
+Sign-off at the release commit
+------------------------------
+
+The clone was then checked out at 60088b1 itself and ``make signoff`` ran
+again. ``make`` found every flow stage and the ECO stage current, and::
+
+    SIGNOFF PASS galliwasp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed again (SCAN PASS, FOURSTATE PASS, CLOCK PLAN PASS,
+the cell report and ``make equiv equiv-ports equiv-selftest``), with the
+figures above.

@@ -23,10 +23,10 @@ The layout was built from synthesis to GDS in a fresh clone of 71c480c with
 an empty build folder. The clone was then brought forward, commit by commit,
 to 60088b1 with `git pull --ff-only`, and `make` redid only the stages
 whose inputs changed: the flow's finishing step and the ECO stage.
-The sign-off command ran at b9bff6f, its own checks at dc42258 and the views
-at 60088b1, all in that clone; the commits between change only the ECO
-stage's defaults (flow/eco.mk, which `make` found current), the views' SDC
-writer (flow/views_sdc.tcl) and records, none of which the sign-off reads.
+The first whole sign-off ran at b9bff6f and the views at 60088b1, and
+`make signoff` then ran once more on a checkout of 60088b1 itself in that
+clone, finding every stage and the ECO current, and ended
+`SIGNOFF PASS galliwasp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record` with every own check passing.
 The signed database is the ECO stage's metal-free pass on the routed base
 database: two scan input port buffers went to their RVT twins to clear hold
 misses of up to 3.0 ps ([eco_hold15](runs/eco_hold15.rst)).
