@@ -6,8 +6,10 @@ work began, by working concrete cases through it.
 Each row below is a fault shown that way, with its severity, the fix now in the
 specification or the reason for none, and the run or check that covers it.
 Bench runs are named by their plusargs and sign-off checks by their names.
-Rows 11 to 14 come from a second review of the plan, and rows 15 to 18 from
-a review of the frozen design.
+Rows 11 to 14 come from a second review of the plan, rows 15 to 18 from
+a review of the frozen design, and rows 19 to 23 from a review of the release
+1.1 change to the framing rule (specification, section Framing sets on
+receive) before its RTL was written.
 Checks that need a signal inside the block cannot be bench checks, because
 the same bench runs on the netlists, so those were run once with internal
 probes outside the bench and are named as such.
@@ -230,3 +232,60 @@ probes outside the bench and are named as such.
        whose MK0 realigns the lane (commit 9f21fd5).
      - +test=resets, last step: with a 4 us period the link is back in U0
        4.3 us after the reset, through a second Recovery
+   * - 19
+     - The deskew flagged every symbol of the set read at a realignment, and
+       the new rule counts a flagged symbol as out of place.
+       A filler word on one lane that arrives as data just before a header is
+       dropped by the deskew, so the header's SHP beat is read whole but with
+       four flags, is no set, and the next header starts Recovery, where
+       release 1.0 took the header.
+     - high
+     - Only the two symbols of the repaired lane are flagged (RTL patch,
+       deskew), so a framing set in the realignment set keeps three symbols
+       in place.
+       LANE_ERRORS counts two a realignment instead of eight.
+     - +test=cases, framing steps: a gained word before a header and before
+       an LGOOD
+   * - 20
+     - The specification argued that a set moved across a beat boundary is no
+       set, but striping moves one lane's symbols by a whole set, so that case
+       cannot arise, and the argument missed what does.
+       It also left open what happens to a command word beat that holds a K
+       symbol, which a damaged neighbour can put there.
+     - medium
+     - Section Framing sets on receive now describes the single-lane slip,
+       which the deskew repairs before the set is read, and states the
+       release 1.0 behaviour that a command word beat with a K symbol is no
+       command and is counted in LCMD_CRC_ERRORS.
+       A slip of one symbol inside a lane's words is outside what the block
+       repairs, as before.
+     - +test=cases, framing steps: a command word beat with a K symbol
+   * - 21
+     - The outcome tables restated rules of sections Sequence and retry and
+       Payload errors without their conditions: a header after an LBAD was
+       shown as answered, a lost command as having no effect, and a bad
+       CRC-32 as rejected.
+     - medium
+     - The specification's table gives only the framing decision, and the
+       interface table gives the outcomes in U0 outside the wait for LRTY,
+       with a lost command's consequences and the delivery with
+       ``up_rxd_tuser``.
+     - +test=cases, framing steps, and +test=crc_errors for the wait for LRTY
+   * - 22
+     - After a payload framing error the documents did not say where the
+       receiver looks for the next frame, or what an SDP, END or EDB between
+       frames does, so the bytes delivered for an SDP with two wrong symbols
+       could not be predicted.
+     - medium
+     - Section Framing sets on receive states the release 1.0 behaviour: the
+       payload closes at the failing beat, the search for a frame start
+       begins at that beat, and a stray SDP, END or EDB is ignored without a
+       count.
+     - +test=cases, framing steps: an SDP with two wrong symbols followed by
+       an LGOOD, and an END one beat late followed by a header
+   * - 23
+     - The same received stream gives different counts in release 1.0 and
+       1.1, but the ID register read the same value.
+     - low
+     - ID reads 0x55C1_0002 from release 1.1 on (RTL patch, register_port).
+     - +test=registers reads ID after reset

@@ -142,6 +142,57 @@ Ports
      - each chain's clock
      - scan chains (outputs low until the chains are stitched)
 
+Received framing
+----------------
+
+The received stream is framed by sets of four symbols at beat boundaries.
+A header start (SHP SHP SHP EPF), payload start (SDP), payload end (END),
+payload abort (EDB) or link command start (SLC) is taken when at least three
+of its four symbols are in their places with the K flag set, the right code
+and the error flag clear, and with two or more symbols wrong the beat is no
+set (specification, section Framing).
+What follows a set is checked as for an exact set, so the ports show the
+outcomes below while the link is in U0 and the receiver is not waiting for
+LRTY after an LBAD (specification, section Sequence and retry).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Received
+     - Seen at the ports
+   * - Header whose SHP set has one wrong symbol, with good CRC-16, CRC-5 and
+       sequence number
+     - The header appears on the receive header channel and LGOOD_n is sent.
+   * - Header whose SHP set has one wrong symbol and a bad CRC-16 or CRC-5
+     - LBAD is sent, HEADER_CRC_ERRORS counts one, and nothing is delivered.
+   * - Header whose SHP set has two or more wrong symbols
+     - Nothing is delivered or sent for it, and its payload is ignored.
+       A header that follows it arrives with an unexpected sequence number,
+       which counts in SEQUENCE_ERRORS and starts Recovery.
+   * - Payload whose SDP and END sets each have at most one wrong symbol,
+       with a good CRC-32
+     - The payload is delivered without ``up_rxd_tuser``.
+   * - Payload with a bad CRC-32, ended by an EDB set with at most one wrong
+       symbol, or whose END, with one wrong symbol, is not where the header's
+       length puts it
+     - The payload is delivered with ``up_rxd_tuser`` and PAYLOAD_CRC_ERRORS
+       counts one.
+   * - Payload whose SDP set has two or more wrong symbols
+     - The payload is delivered at once as one beat with ``up_rxd_tkeep``
+       0000 and ``up_rxd_tuser``, PAYLOAD_CRC_ERRORS counts one, and its
+       payload beats and END are ignored.
+   * - Link command whose SLC set has one wrong symbol
+     - The command acts as usual. With both word copies bad, or a K symbol in
+       the word beat, it is ignored and LCMD_CRC_ERRORS counts one.
+   * - Link command whose SLC set has two or more wrong symbols
+     - The command is lost without a count. After a lost LGOOD_n the next
+       LGOOD is unexpected (SEQUENCE_ERRORS, Recovery), and after a lost LCRD
+       the next one is out of letter order (Recovery).
+
+A realignment of the lanes flags the two symbols of the repaired lane, which
+count in LANE_ERRORS like every symbol with a decode error.
+
 Upstream channels
 -----------------
 
@@ -226,7 +277,7 @@ Unmapped addresses read 0 and ignore writes.
    * - 0x00
      - ID
      - RO
-     - 0x55C1_0001
+     - 0x55C1_0002
      - block identifier
    * - 0x04
      - CONTROL
@@ -307,7 +358,8 @@ Unmapped addresses read 0 and ignore writes.
      - RO, write clears
      - 0
      - received symbols with a decode error or flagged at a lane
-       realignment, not counting words dropped as markers or filler
+       realignment (two a realignment), not counting words dropped as
+       markers or filler
    * - 0x5C
      - SEQUENCE_ERRORS
      - RO, write clears

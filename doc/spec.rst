@@ -399,9 +399,10 @@ The deskew compares the four counts at each lockstep read.
 The decision is made one cycle after the counts are seen and applied on the
 next, which keeps the count logic off the read path.
 Either way the lanes are aligned again at once.
-Every symbol of the set read at the realignment carries the error flag and is
-counted in LANE_ERRORS, and a header damaged by the slip costs one retry
-rather than a Recovery.
+The two symbols of the repaired lane in the set read at the realignment carry
+the error flag and are counted in LANE_ERRORS, so a framing set in that set
+keeps three symbols in place (section Framing), and a header damaged by the
+slip costs one retry rather than a Recovery.
 The descrambler stays in step, because a dropped extra word was never part of
 the stream and a lost word is replaced by one of the same length.
 
@@ -520,6 +521,69 @@ the first beat of a set, so every packet also starts on a set boundary.
 The header of a data packet is not completed, because its payload follows at
 the next beat, so only the END beat of a data packet is completed to a set.
 The receiver recognises framing only at a beat boundary.
+
+Framing sets on receive
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver takes a beat at a beat boundary as a framing set of a kind when
+at least three of its four symbols are that kind's symbols in their own
+places.
+A symbol is in place when its K flag is set, its error flag is clear and its
+byte is the code of its place, which is the kind's code in symbols 0 to 2 and
+EPF in symbol 3.
+A beat with two or more symbols out of place is no framing set.
+The rule holds for the SHP, SDP, END, EDB and SLC sets, and a training set is
+recognised from COM and its TS identifier alone.
+Any two of the five kinds differ in all of places 0 to 2, so a beat is never
+within one symbol of two kinds.
+Data symbols have their K flag clear, so a header, payload or command word
+beat has no symbol in place unless line errors turn three of its symbols into
+valid K codes.
+
+A set cannot straddle a beat boundary.
+The stream is striped by symbol over the lanes, so a word gained or lost on
+one lane moves only that lane's symbols, by a whole set, and the deskew
+repairs it before the set is read (section Deskew).
+The repaired lane's symbols of that set carry the error flag, so a framing
+set there has one symbol out of place and is still taken.
+The PHY delivers whole words, and a slip of one symbol inside a lane's words
+is outside what the block repairs.
+
+Everything after the set is checked as for an exact set, by the rules of
+sections Sequence and retry and Payload errors: the CRC-16, CRC-5 and sequence
+number of a header, the length, CRC-32 and END position of a payload, and the
+link command word copies.
+A command word beat that holds a K symbol is no command, and is counted in
+LCMD_CRC_ERRORS like one with both copies bad.
+A K symbol inside a header or payload still breaks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Beat received
+     - Taken as
+   * - SHP, SDP, END, EDB or SLC set with one symbol out of place (a wrong
+       code, the K flag clear or the error flag set, in any place, EPF
+       included)
+     - That kind's set, wherever an exact set of the kind would be taken
+   * - A set of the five kinds with two or more symbols out of place
+     - No set: a beat of other data, which breaks a header or payload if it
+       holds a K symbol
+   * - END with one symbol out of place where the header's length puts the
+       end
+     - The payload end
+   * - END with one symbol out of place at another beat of the payload
+     - A K symbol inside the payload, so a framing error of the payload
+
+A payload framing error closes the payload at the failing beat, with the
+bytes received before it, and the receiver looks for a frame start from that
+beat on, so that a header or link command set in it is still taken.
+A payload that reaches its length without END is closed there, and the
+receiver ignores the following beats until one with a K symbol or a burst
+start.
+An SDP, END or EDB set that arrives between frames is ignored and not
+counted, and so are the payload beats that follow an SDP set there.
 
 A header packet is 20 symbols (five beats).
 It is SHP SHP SHP EPF, then DW0, DW1 and DW2 (twelve bytes, least significant
