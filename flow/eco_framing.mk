@@ -117,6 +117,6 @@ ROUTE_CHECK_REPORT ?= $(FRAMING_REPORTS)/route_check_$(notdir $(patsubst %/,%,$(
 .PHONY: route-check
 route-check:
 	@mkdir -p $(dir $(ROUTE_CHECK_REPORT))
-	ROUTE_CHECK_DB=$(abspath $(ROUTE_CHECK_DB)) ROUTE_CHECK_REPORT=$(abspath $(ROUTE_CHECK_REPORT)) \
+	ROUTE_CHECK_INPUT=$(abspath $(ROUTE_CHECK_DB)) ROUTE_CHECK_OUTPUT=$(abspath $(ROUTE_CHECK_REPORT)) \
 	  $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl NUM_CORES=$(FRAMING_CORES) RUN_LOG_NAME_STEM=route_check
 	@echo "$$(grep -c 'violation type' $(ROUTE_CHECK_REPORT)) violations in $(ROUTE_CHECK_REPORT)"

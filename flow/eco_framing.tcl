@@ -56,6 +56,12 @@ report_worst_slack -max
 report_worst_slack -min
 set before [inventory $block]
 
+# the nets that the patch and the repair change get their wire from the incremental global route, and
+# every other net keeps the source's extraction
+remove_fillers
+source $::env(FASTROUTE_TCL)
+log_cmd global_route -start_incremental
+
 # patched cones
 # Cone cells and nets take the prefix below, since the netlist's own names (_12345_) are reused
 # by the routed database for other objects.
@@ -120,7 +126,7 @@ set handle [open $cones]
 set cone_lines [split [string trim [read $handle]] \n]
 close $handle
 set new_cells {}
-set old_nets {}
+set replaced_nets {}
 foreach line $cone_lines {
   set fields [split $line " "]
   switch [lindex $fields 0] {
@@ -145,7 +151,7 @@ foreach line $cone_lines {
       lassign $fields - register pin reference
       set inst [find_register $register]
       set iterm [$inst findITerm $pin]
-      lappend old_nets [$iterm getNet]
+      lappend replaced_nets [$iterm getNet]
       $iterm disconnect
       $iterm connect [cone_net $reference]
     }
@@ -154,7 +160,7 @@ foreach line $cone_lines {
     }
   }
 }
-if {[llength $old_nets] == 0 || [llength $new_cells] == 0} {
+if {[llength $replaced_nets] == 0 || [llength $new_cells] == 0} {
   fail "the cone file $cones holds no register or no cell"
 }
 global_connect
@@ -167,11 +173,11 @@ proc is_kept {inst} {
   return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]}]
 }
 set removed_cells {}
-set work $old_nets
+set work [lmap net $replaced_nets {$net getName}]
 while {[llength $work] > 0} {
-  set net [lindex $work 0]
+  set net [$block findNet [lindex $work 0]]
   set work [lrange $work 1 end]
-  if {[llength [$net getBTerms]] > 0} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
     continue
   }
   set driver ""
@@ -183,10 +189,7 @@ while {[llength $work] > 0} {
       incr loads
     }
   }
-  if {$loads > 0} {
-    continue
-  }
-  if {$driver ne "" && [is_kept [$driver getInst]]} {
+  if {$loads > 0 || ($driver ne "" && [is_kept [$driver getInst]])} {
     continue
   }
   if {$driver ne ""} {
@@ -194,7 +197,7 @@ while {[llength $work] > 0} {
     foreach iterm [$inst getITerms] {
       set input_net [$iterm getNet]
       if {[$iterm isInputSignal] && $input_net ne "NULL" && [$input_net getSigType] ni {POWER GROUND}} {
-        lappend work $input_net
+        lappend work [$input_net getName]
       }
     }
     lappend removed_cells [$inst getName]
@@ -207,7 +210,6 @@ utl::info FLW 971 "[llength $new_cells] cone cells added, [llength $removed_cell
 # placement of the new cells
 # Each starts at the centre of the placed cells that share its nets, and is legalized with every
 # other cell held.
-remove_fillers
 
 set unplaced $new_cells
 for {set pass 0} {$pass < 10 && [llength $unplaced] > 0} {incr pass} {
@@ -273,22 +275,14 @@ legalize_new $block $before
 check_placement -verbose
 
 # timing of the patched cones, then hold at the stage's target
+# repair_design builds its trees from global routes, which this session holds only for the nets it
+# changes, so it runs without wire, as in the stage's hold repair (flow/eco.tcl)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67*]
+log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 est::set_parasitics_src detailed_routing
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        est::estimate_parasitic_net [sta::find_net [$net getName]]
-      }
-    }
-  }
-}
 report_worst_slack -max
 report_worst_slack -min
-log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 log_cmd repair_timing -setup -setup_margin 0 -verbose
 if {$::env(ECO_HOLD_MARGIN) ne ""} {
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -358,6 +352,9 @@ utl::info FLW 973 "wires destroyed on $destroyed of [dict size $touched] touched
 # could not route those clock nets again under their non-default rule. The touched nets are therefore
 # routed in a scratch session in which every other net's wiring is held as special wire
 # (flow/eco_route_held.tcl), and their new wiring is spliced into this session's DEF.
+log_cmd global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+report_worst_slack -max
+report_worst_slack -min
 log_cmd write_db $results/6_eco_placed.odb
 log_cmd write_def $results/6_eco_placed.def
 set handle [open $results/6_eco_touched.txt w]
