@@ -108,7 +108,7 @@ $(FINAL_GDS): $(FINAL_ODB)
 	$(ORFS) do-gds
 
 # the platform's KLayout deck over the whole final GDS, beside the sign-off's draw of windows.
-# In one piece the deck had not finished GATE.S.2 after 80 minutes (14 GB), so it runs on windows of
+# In one piece the deck had not finished GATE.S.2 after 80 minutes (14 GB), so it runs on flat windows of
 # 20 um that overlap by 2 um, much more than any rule's reach, and each marker counts in one window.
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_GDS ?= $(SIGNED_RESULTS)/6_final.gds
@@ -123,7 +123,8 @@ drc: $(DRC_GDS)
 	  'klayout -zz -rd in_gds=$(DRC_DIR)/{}.gds -rd report_file=$(DRC_DIR)/{}.lyrdb -r $(DRC_DECK) > $(DRC_DIR)/{}.log 2>&1'
 	$(PYTHON) flow/drc_count.py $(DRC_DIR)/windows.txt $(DRC_DIR) $(DRC_DIR)/count.txt
 
-# a window with one marker, and a report cut short, must each fail the count
+# a window with one marker, a report cut short, a marker in a cell's own coordinates
+# and a marker outside every inner box must each fail the count
 drc-selftest:
 	@mkdir -p build/drc_selftest
 	@echo "one 0 0 100 100" > build/drc_selftest/windows.txt
@@ -133,7 +134,15 @@ drc-selftest:
 	@head -c 300 tests/cases/drc_one_marker.lyrdb > build/drc_selftest/one.lyrdb
 	@if $(PYTHON) flow/drc_count.py build/drc_selftest/windows.txt build/drc_selftest build/drc_selftest/cut.txt; then \
 	  echo "DRC self-test: a report cut short passed"; exit 1; fi
-	@echo "DRC self-test: one marker and a cut report were caught"
+	@echo "one 20 0 40 20" > build/drc_selftest/windows.txt
+	@cp tests/cases/drc_cell_marker.lyrdb build/drc_selftest/one.lyrdb
+	@if $(PYTHON) flow/drc_count.py build/drc_selftest/windows.txt build/drc_selftest build/drc_selftest/cell.txt; then \
+	  echo "DRC self-test: a marker in a cell's own coordinates passed"; exit 1; fi
+	@echo "one 0 0 100 100" > build/drc_selftest/windows.txt
+	@cp tests/cases/drc_stray_marker.lyrdb build/drc_selftest/one.lyrdb
+	@if $(PYTHON) flow/drc_count.py build/drc_selftest/windows.txt build/drc_selftest build/drc_selftest/stray.txt; then \
+	  echo "DRC self-test: a marker outside every inner box passed"; exit 1; fi
+	@echo "DRC self-test: one marker, a cut report, a marker inside a cell and a marker outside the windows were caught"
 
 check-floorplan: $(PLACED_ODB)
 	$(FLOOR_CHECK)
