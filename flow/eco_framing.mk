@@ -41,6 +41,9 @@ FRAMING_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(FRAMING_VARIANT)
 FRAMING_REPORTS := $(FLOW_WORK)/reports/asap7/galliwasp/$(FRAMING_VARIANT)
 FRAMING_CONES := $(FRAMING_RESULTS)/cones.txt
 FRAMING_CORES := 8
+# a pass of the held-wire route stops here: its first run settled in seven iterations, and what is left
+# then needs a held net freed (flow/eco_route_held.tcl)
+FRAMING_ROUTE_ITERATIONS := 16
 # the stage's hold target (flow/eco.mk), repaired with 1 ps to spare
 FRAMING_HOLD_TARGET := 15
 FRAMING_HOLD_MARGIN := 16
@@ -81,9 +84,14 @@ $(FRAMING_RESULTS)/6_final.odb: $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/
 	  ECO_HOLD_MARGIN=$(FRAMING_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_framing.tcl NUM_CORES=$(FRAMING_CORES) RUN_LOG_NAME_STEM=6_eco_framing
-	$(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl NUM_CORES=$(FRAMING_CORES) RUN_LOG_NAME_STEM=6_eco_route_held
+	for pass in 1 2 3; do \
+	  ECO_ROUTE_ITERATIONS=$(FRAMING_ROUTE_ITERATIONS) $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl \
+	    NUM_CORES=$(FRAMING_CORES) RUN_LOG_NAME_STEM=6_eco_route_held_$$pass && break; \
+	  [ $$pass -lt 3 ] && [ -s $(FRAMING_RESULTS)/6_eco_freed.txt ] || exit 1; \
+	done
+	cat $(FRAMING_RESULTS)/6_eco_touched.txt $$(ls $(FRAMING_RESULTS)/6_eco_freed.txt 2> /dev/null) > $(FRAMING_RESULTS)/6_eco_routed_nets.txt
 	$(PYTHON) flow/eco_splice.py $(FRAMING_RESULTS)/6_eco_placed.def $(FRAMING_RESULTS)/6_eco_routed_scratch.def \
-	  $(FRAMING_RESULTS)/6_eco_touched.txt $(FRAMING_RESULTS)/6_eco_spliced.def
+	  $(FRAMING_RESULTS)/6_eco_routed_nets.txt $(FRAMING_RESULTS)/6_eco_spliced.def
 	$(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=6_eco_finish
 	cp $(SIGNED_RESULTS)/6_final.sdc $(FRAMING_RESULTS)/6_final.sdc
 

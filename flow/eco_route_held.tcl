@@ -10,6 +10,7 @@ proc fail {message} {
 
 set placed_def $results/6_eco_placed.def
 set touched_file $results/6_eco_touched.txt
+set freed_file $results/6_eco_freed.txt
 foreach file [list $placed_def $touched_file] {
   if {![file exists $file]} {
     fail "$file is missing"
@@ -26,12 +27,20 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 log_cmd read_def $placed_def
 set block [ord::get_db_block]
 
-set handle [open $touched_file]
+# the touched nets, and the held nets that an earlier pass found in the way of a touched one
 set touched [dict create]
-foreach name [split [string trim [read $handle]] \n] {
-  dict set touched $name 1
+foreach file [list $touched_file $freed_file] {
+  if {![file exists $file]} {
+    continue
+  }
+  set handle [open $file]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name ne ""} {
+      dict set touched $name 1
+    }
+  }
+  close $handle
 }
-close $handle
 
 # held nets
 # Every routed net that the ECO did not touch becomes special, its segments and vias copied shape by
@@ -80,7 +89,7 @@ source $::env(FASTROUTE_TCL)
 log_cmd global_route -congestion_report_file $reports/eco_held_congestion.rpt -verbose
 
 set route_start [clock seconds]
-log_cmd detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+log_cmd detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 if {![file exists $reports/eco_route_drc.rpt]} {
   fail "the router wrote no violation report"
@@ -104,6 +113,28 @@ puts $summary "minutes [format %.1f $route_minutes]"
 puts $summary "held $held"
 close $summary
 log_cmd write_def $results/6_eco_routed_scratch.def
+# A touched net that can reach its pin only through a held wire leaves a short that no iteration can
+# mend. Each held net named in a violation is freed for the next pass, which routes it again with the
+# touched nets.
+if {$violations > 0} {
+  set handle [open $reports/eco_route_drc.rpt]
+  set freed {}
+  foreach {match names} [regexp -all -inline {srcs: ([^\n]*)} [read $handle]] {
+    foreach source [split [string trim $names] " "] {
+      if {[regexp {^net:(.+)$} $source -> name] && ![dict exists $touched $name] && $name ni {VDD VSS}} {
+        lappend freed $name
+      }
+    }
+  }
+  close $handle
+  set freed [lsort -unique $freed]
+  set handle [open $freed_file a]
+  foreach name $freed {
+    puts $handle $name
+  }
+  close $handle
+  utl::warn FLW 962 "[llength $freed] held nets in the way of touched nets are freed for the next pass: [lrange $freed 0 19]"
+}
 if {[llength $unrouted] > 0 || $violations > 0} {
   fail "the ECO route left $violations violations and [llength $unrouted] unrouted nets ([lrange $unrouted 0 9])"
 }

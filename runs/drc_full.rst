@@ -15,55 +15,97 @@ minutes and had not left it 65 minutes later, at 14 GB. A copy switched to
 tiled flat mode (20 um tiles, 4 threads) reached the same rule after 25
 minutes on one thread and was stopped too. The stage therefore cuts the GDS
 into 48 windows of 20 um that overlap by 2 um, runs the unchanged deck on
-each (6 at a time), and counts each marker in the one window whose inner box
-holds its centre. The overlap is far wider than any rule's reach, so the
-markers that clipping makes at a window's edge fall in the overlap and are
-left to the neighbouring window, which sees that spot from inside. A window
-took about 10 minutes; the whole die took 60 minutes.
+each, and counts each marker in the one window whose inner box holds its
+centre.
 
-Result on the build of c0e8ec1
-------------------------------
+First count: 4,681 markers, made by the windows
+-----------------------------------------------
 
-The deck checked 258 rules and left 4,681 markers inside the windows'
-inner boxes (110,434 more lay in the overlaps and were not counted).
+On the build of c0e8ec1 the stage counted 4,681 markers, 739 of them on
+front-end layers (V0.W.1, V0.LIG.A.1, LIG.W.1, LIG.LISD.OV.1 and
+SRAM.LIG.GATE.OV.2 among them), in rules that no sign-off draw had shown.
+Two faults of the stage made them.
+
+* ``layout.clip`` turns every cell that the clip line crosses into a cut copy
+  of its own (``SDFHx1_ASAP7_75t_L$14``), and the cut leaves slivers of V0,
+  LIG, LISD and gate that break those rules.
+* The deck runs in deep mode and reports a marker inside a cell once, in that
+  cell's own coordinates (about 0 to 2 um). The count read them as die
+  coordinates, so only window_0_0, whose inner box holds the origin, counted
+  cell markers, and there they were the cut copies at its clip lines. In the
+  other 47 windows every marker inside a cell was dropped as if it lay in the
+  overlap, real cell markers included.
+
+On the release 1.0 GDS (60088b1) the old stage gave window_0_0 876 markers,
+369 of them in the five rules above, and all 369 lie within 5.5 nm of the
+clip lines x = 22 um and y = 22 um, 2 um outside the inner box. One of them
+(LIG.W.1, LIG.LISD.OV.1, V0.W.1 and V0.LIG.A.1 at 10.071, 21.997 um, in the
+SDFHx1 of ``lane[1].buffer.storage[1][6]``) is 3 nm from the clip edge, and a
+window re-centred on it, like the neighbouring window_1_0 that sees it 4 um
+inside its edge, shows no marker within 0.5 um. Each of the 31 cell types
+under the 369 markers, placed alone and whole, breaks none of the five rules.
+
+Fix
+---
+
+Each window is flattened before it is written (b93cc77), so every marker is
+reported once for each placement, in die coordinates. The outer windows'
+inner boxes reach out to their clip edges, so a marker on the die's edge
+still lands in a window. The count now fails on a marker that is not in the
+report's top cell and on one whose centre lies in no inner box, rather than
+dropping it, and it reads the rule names that the deck runs into their
+descriptions (the blank name is M1.S.2). ``make drc-selftest`` (in CI) shows
+the count failing on a marker in a cell's own coordinates and on a marker
+outside every window, besides a report with one marker and a report cut
+short. The old count passed both new inputs.
+
+For each rule inside the cells, the number of placements times the markers
+that each cell type shows alone equals the whole-die count exactly
+(LIG.S.4-5 8,037, LIG.LISD.S.7 3,264, V0.S.1 835, LIG.SDT.S.8 12,
+GATE.ACTIVE.S.4 2), so each cell marker is counted once for each placement.
+Across the whole run, the 133,225 markers of 81 further rules all touch their
+window's clip edge (0.043 um at most) and lie in the overlaps, apart from two
+GATE.ACTIVE.S.4 markers counted below; none of them is counted.
+
+Result on the release 1.0 GDS
+-----------------------------
+
+The fixed stage ran on the signed GDS of release 1.0, rebuilt from a checkout
+of 5faeb19, whose RTL, bench and flow are those of 60088b1 (4 jobs, 52
+minutes), and counted 122,205 markers in 18 rules. The
+sign-off run on the same database passed, and its draw of 36 windows found
+26,198 markers in 17 rules, all in its list of rules that stock blocks break
+too (its ``drc/violations.txt``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Layers
+   * - Rules
      - Markers
      - Rules with the most
-   * - front end (ACTIVE, GATE, GCUT, LIG, LISD, SDT, V0, SRAM)
-     - 739
-     - V0.W.1 84, V0.LIG.A.1 79, LIG.W.1 77, LIG.LISD.OV.1 75, SRAM.LIG.GATE.OV.2 95
-   * - M1
-     - 1,001
-     - M1.S.6 572 (corner to corner), M1.S.2 376 (the deck gives it a blank name)
-   * - V1 and M2
-     - 1,557
-     - V1.S.4 1,547 (V1 with and without an M2 end cap)
-   * - M4 and M5
-     - 1,310
-     - M4.S.5 1,122 and M5.S.5 140 (parallel run length on adjacent tracks)
-   * - V2 to V7
-     - 74
-     - V7.M8.AUX.2 44, V4.M5.AUX.2 19
+   * - named by the sign-off as broken by stock blocks
+     - 122,203
+     - V7.M8.AUX.2 40,572, V4.M5.AUX.2 26,444, V6.M7.AUX.2 16,240,
+       V2.M3.AUX.2 9,034, M1.S.2 8,580, LIG.S.4-5 8,037, V5.M6.AUX.2 5,609,
+       LIG.LISD.S.7 3,264, V1.S.4 1,583, M4.S.5 1,156, V0.S.1 835,
+       M1.S.6 551, M5.S.5 160, GATE.S.1 88, M4.S.3 22, M4.S.4 16,
+       LIG.SDT.S.8 12
+   * - all others
+     - 2
+     - GATE.ACTIVE.S.4 2
 
-Cause
------
+The two GATE.ACTIVE.S.4 markers (72.62, 56.09 and 72.99, 55.69 um) lie inside
+the design's only two AO211x2_ASAP7_75t_R cells, ``_43057_`` and
+``_54836_``, and the cell shows them when placed alone. The sign-off's draw
+did not include those cells. No front-end marker of the first count is left.
+By layer: front end 12,238, M1 9,131, V1 1,583, M4 and M5 1,354, and the via
+arrays of V2 to V7 97,899.
 
-Nothing in the flow draws below M1 except the standard cells, so the 739
-front-end markers lie in the kit's cell layouts as placed. The M1, V1, M4 and
-M5 rules with the most markers are corner-to-corner, end-cap and
-parallel-run-length rules that the router's technology LEF does not carry, so
-the router neither avoids nor reports them; its own check ended at 0
-violations. The markers were counted by layer and rule only, and no marker
-was traced to a net or a cell.
+Not run
+-------
 
-None was fixed, and the count stands as open. A fix needs those rules in the
-router's technology (or a router pass that knows them) and a cell library
-that is clean under this deck. The sign-off's draw of 36 windows found no
-marker in the same run.
-
-The stage's count was seen to fail on a report with one marker and on a
-report cut short (``make drc-selftest``, in CI).
+The old stage was run again on window_0_0 and window_2_3 only, so the 4,681 of
+c0e8ec1 has no like-for-like total on the release GDS. The count step of that
+run stopped on a quoting fault of the first rule-name change and was run again
+by hand with the rule's own arguments on the same 48 reports; the committed
+stage is the corrected one.
