@@ -2020,3 +2020,63 @@ test, and is recorded in the run that made it.
      - A simulation assertion in link_rx stops the run when a link command
        finds the receive command queue full.
      - Design review, row 16. Synthesis does not read it.
+
+Release 1.1
+-----------
+
+Release 1.0 is the signed database of commit 60088b1.
+Release 1.1 adds the framing rule of section Framing sets on receive, flags
+only the repaired lane at a deskew realignment (section Deskew), and reads
+0x55C1_0002 from ID.
+It is made as an ECO on release 1.0's signed database, so release 1.0's RTL,
+bench and scripts stay as they are and ``make`` still rebuilds release 1.0.
+The RTL and bench changes are the patches in ``eco/``, which ``make`` applies
+to a copy of ``rtl/`` and ``tb/`` in the build folder.
+
+The patched copy is synthesized with release 1.0's settings.
+The patch changes the next state of 19 registers: the five framing set
+classes of link_rx (``beat_is_shp``, ``beat_is_sdp``, ``beat_is_slc``,
+``beat_is_end``, ``beat_is_edb``), ``repair_take``, ``beat_err`` and
+``held_err`` of the deskew (four bits each), and bits 0 and 1 of the register
+port's read data.
+No register is added or removed.
+Both netlists are simulated from the same random register states, and the
+ECO stops if any other register's next state differs.
+The fan-in cones of the 19 registers in the new netlist are copied into the
+routed database, except where the database already holds a net with the same
+driver that is built alike or that z3 proves equal, and the gates that no
+longer drive anything are removed.
+The new cells are placed with every other cell held, the hold repair of the
+ECO stage runs at its 15 ps target, and the touched nets are routed with
+every other wire held, then filled, extracted and timed in both modes at
+every corner.
+
+The goals of the frozen check follow from the size of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - cells added
+     - 970 at most
+     - The new cones hold 371 cells, and the hold repair at 15 ps added 535
+       cells on this database before (runs/eco_hold15.rst, third job), to
+       which 10% is allowed.
+   * - cells removed
+     - 310 at most
+     - The old cones hold 310 cells, and only those that drive nothing else
+       die.
+   * - cells moved
+     - 0
+     - Every cell that stays is held in place.
+   * - cells resized
+     - 0
+     - The repair adds cells and resizes none.
+   * - nets rerouted
+     - 2,200 at most
+     - Each added cell brings its own net and changes one that was there,
+       which gives 1,940 for 970 cells, and the route also reroutes the held
+       nets that it frees beside new wire, about 250 in its first runs.

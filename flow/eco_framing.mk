@@ -40,10 +40,11 @@ FRAMING_VARIANT := framing
 FRAMING_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(FRAMING_VARIANT)
 FRAMING_REPORTS := $(FLOW_WORK)/reports/asap7/galliwasp/$(FRAMING_VARIANT)
 FRAMING_CONES := $(FRAMING_RESULTS)/cones.txt
-FRAMING_CORES := 8
-# a pass of the held-wire route stops here: its first run settled in seven iterations, and what is left
-# then needs a held net freed (flow/eco_route_held.tcl)
-FRAMING_ROUTE_ITERATIONS := 16
+FRAMING_CORES := 4
+FRAMING_ROUTE_CORES := 12
+# a pass of the held-wire route stops here: its first two runs settled in seven iterations, and what is
+# left then needs a held net freed (flow/eco_route_held.tcl)
+FRAMING_ROUTE_ITERATIONS := 12
 # the stage's hold target (flow/eco.mk), repaired with 1 ps to spare
 FRAMING_HOLD_TARGET := 15
 FRAMING_HOLD_MARGIN := 16
@@ -55,11 +56,12 @@ FRAMING_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FRAMING_RUN = $(FRAMING_ORFS) run
 
 FRAMING_INPUTS_cones := flow/eco_cones.py flow/eco_nets.tcl
-FRAMING_INPUTS_patch := flow/eco_framing.tcl flow/eco_route_held.tcl flow/eco_splice.py flow/eco_finish.tcl constraints/func.sdc
+FRAMING_INPUTS_patch := flow/eco_framing.tcl flow/eco_route_held.tcl flow/eco_splice.py flow/eco_finish.tcl \
+  flow/route_check.tcl flow/eco_route_free.py constraints/func.sdc
 FRAMING_STAMPS := $(FRAMING_RESULTS)/stamps
 $(FRAMING_STAMPS)/%.sha: FORCE $$(FRAMING_INPUTS_$$*)
 	@mkdir -p $(@D)
-	@{ sha256sum $(FRAMING_INPUTS_$*); echo "$(FRAMING_REGISTERS) $(FRAMING_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FRAMING_CORES)"; } > $@.new
+	@{ sha256sum $(FRAMING_INPUTS_$*); echo "$(FRAMING_REGISTERS) $(FRAMING_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FRAMING_CORES) $(FRAMING_ROUTE_CORES) $(FRAMING_ROUTE_ITERATIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the nets of the signed database with their drivers, and the cones against release 1.0's netlist
@@ -73,7 +75,8 @@ $(FRAMING_CONES): $(FRAMING_NETLIST) $(SIGNED_RESULTS)/6_final.odb $(FRAMING_STA
 
 # the patch on release 1.0's signed database, with the extraction that its sign-off read: cones, dead
 # gates, placement and repair, then the touched nets routed with every other wire held, spliced back
-# and filled
+# and filled. Each round ends with the router's check of the whole result, and the held nets that it
+# finds beside a routed net are routed again in the next round.
 $(FRAMING_RESULTS)/6_final.odb: $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/6_final_SS.spef $(FRAMING_CONES) \
 	$(FRAMING_STAMPS)/patch.sha
 	@mkdir -p $(FRAMING_RESULTS) $(FRAMING_REPORTS)
@@ -84,15 +87,25 @@ $(FRAMING_RESULTS)/6_final.odb: $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/
 	  ECO_HOLD_MARGIN=$(FRAMING_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_framing.tcl NUM_CORES=$(FRAMING_CORES) RUN_LOG_NAME_STEM=6_eco_framing
-	for pass in 1 2 3; do \
-	  ECO_ROUTE_ITERATIONS=$(FRAMING_ROUTE_ITERATIONS) $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl \
-	    NUM_CORES=$(FRAMING_CORES) RUN_LOG_NAME_STEM=6_eco_route_held_$$pass && break; \
-	  [ $$pass -lt 3 ] && [ -s $(FRAMING_RESULTS)/6_eco_freed.txt ] || exit 1; \
+	for round in 1 2 3 4; do \
+	  for pass in 1 2 3; do \
+	    ECO_ROUTE_ITERATIONS=$(FRAMING_ROUTE_ITERATIONS) $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl \
+	      NUM_CORES=$(FRAMING_ROUTE_CORES) RUN_LOG_NAME_STEM=6_eco_route_held_$${round}_$$pass && break; \
+	    [ $$pass -lt 3 ] && [ -s $(FRAMING_RESULTS)/6_eco_freed.txt ] || exit 1; \
+	  done; \
+	  cat $(FRAMING_RESULTS)/6_eco_touched.txt $$(ls $(FRAMING_RESULTS)/6_eco_freed.txt 2> /dev/null) > $(FRAMING_RESULTS)/6_eco_routed_nets.txt; \
+	  $(PYTHON) flow/eco_splice.py $(FRAMING_RESULTS)/6_eco_placed.def $(FRAMING_RESULTS)/6_eco_routed_scratch.def \
+	    $(FRAMING_RESULTS)/6_eco_routed_nets.txt $(FRAMING_RESULTS)/6_eco_spliced.def || exit 1; \
+	  $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=6_eco_finish_$$round || exit 1; \
+	  ROUTE_CHECK_INPUT=$(FRAMING_RESULTS)/6_final.odb ROUTE_CHECK_OUTPUT=$(FRAMING_REPORTS)/eco_route_check_$$round.rpt \
+	    $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl NUM_CORES=$(FRAMING_ROUTE_CORES) RUN_LOG_NAME_STEM=6_eco_route_check_$$round \
+	    || exit 1; \
+	  $(PYTHON) flow/eco_route_free.py $(FRAMING_REPORTS)/eco_route_check_$$round.rpt $(FRAMING_RESULTS)/6_eco_routed_nets.txt \
+	    $(FRAMING_RESULTS)/6_eco_freed.txt; \
+	  status=$$?; \
+	  [ $$status -eq 0 ] && break; \
+	  [ $$status -eq 1 ] && [ $$round -lt 4 ] || exit 1; \
 	done
-	cat $(FRAMING_RESULTS)/6_eco_touched.txt $$(ls $(FRAMING_RESULTS)/6_eco_freed.txt 2> /dev/null) > $(FRAMING_RESULTS)/6_eco_routed_nets.txt
-	$(PYTHON) flow/eco_splice.py $(FRAMING_RESULTS)/6_eco_placed.def $(FRAMING_RESULTS)/6_eco_routed_scratch.def \
-	  $(FRAMING_RESULTS)/6_eco_routed_nets.txt $(FRAMING_RESULTS)/6_eco_spliced.def
-	$(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=6_eco_finish
 	cp $(SIGNED_RESULTS)/6_final.sdc $(FRAMING_RESULTS)/6_final.sdc
 
 $(FRAMING_RESULTS)/6_final_SS.spef: $(FRAMING_RESULTS)/6_final.odb $(ECO_STAMPS)/extract.sha

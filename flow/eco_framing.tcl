@@ -55,6 +55,12 @@ set db [ord::get_db]
 report_worst_slack -max
 report_worst_slack -min
 set before [inventory $block]
+set wired_before {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired_before [$net getName]
+  }
+}
 
 # the nets that the patch and the repair change get their wire from the incremental global route, and
 # every other net keeps the source's extraction
@@ -334,8 +340,23 @@ set removed 0
 dict for {name entry} $before {
   if {![dict exists $after $name]} {
     incr removed
+    foreach {pin net} [lindex $entry 3] {
+      dict set touched $net 1
+    }
   }
 }
+
+# the database drops a net's wire when a pin leaves it, and the repair can undo a buffer it tried, so
+# every net that lost its wire is touched too
+set unwired 0
+foreach name $wired_before {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && ![dict exists $touched $name]} {
+    dict set touched $name 1
+    incr unwired
+  }
+}
+utl::info FLW 975 "$unwired nets lost their wire without a change of pins"
 utl::info FLW 972 "cells added $added, resized $resized, moved $moved, removed $removed; [dict size $touched] nets touched"
 
 set destroyed 0

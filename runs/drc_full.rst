@@ -72,10 +72,11 @@ Result on the release 1.0 GDS
 
 The fixed stage ran on the signed GDS of release 1.0, rebuilt from a checkout
 of 5faeb19, whose RTL, bench and flow are those of 60088b1 (4 jobs, 52
-minutes), and counted 122,205 markers in 18 rules. The
-sign-off run on the same database passed, and its draw of 36 windows found
-26,198 markers in 17 rules, all in its list of rules that stock blocks break
-too (its ``drc/violations.txt``).
+minutes), and counted 122,205 markers in 18 rules. Every one of them lies in
+a rule that the sign-off names as broken by stock blocks too (its STOCK list,
+``signoff help decks``), and none lies in any other rule. The sign-off run on
+the same database passed, and its draw of 36 windows found 26,198 markers in
+17 of those rules.
 
 .. list-table::
    :header-rows: 1
@@ -84,19 +85,19 @@ too (its ``drc/violations.txt``).
      - Markers
      - Rules with the most
    * - named by the sign-off as broken by stock blocks
-     - 122,203
+     - 122,205
      - V7.M8.AUX.2 40,572, V4.M5.AUX.2 26,444, V6.M7.AUX.2 16,240,
        V2.M3.AUX.2 9,034, M1.S.2 8,580, LIG.S.4-5 8,037, V5.M6.AUX.2 5,609,
        LIG.LISD.S.7 3,264, V1.S.4 1,583, M4.S.5 1,156, V0.S.1 835,
        M1.S.6 551, M5.S.5 160, GATE.S.1 88, M4.S.3 22, M4.S.4 16,
-       LIG.SDT.S.8 12
+       LIG.SDT.S.8 12, GATE.ACTIVE.S.4 2
    * - all others
-     - 2
-     - GATE.ACTIVE.S.4 2
+     - 0
+     -
 
 The two GATE.ACTIVE.S.4 markers (72.62, 56.09 and 72.99, 55.69 um) lie inside
 the design's only two AO211x2_ASAP7_75t_R cells, ``_43057_`` and
-``_54836_``, and the cell shows them when placed alone. The sign-off's draw
+``_54836_``, and the cell shows them when placed alone; the sign-off's draw
 did not include those cells. No front-end marker of the first count is left.
 By layer: front end 12,238, M1 9,131, V1 1,583, M4 and M5 1,354, and the via
 arrays of V2 to V7 97,899.

@@ -1,7 +1,7 @@
 Release run: pinned outline, last fixes, the whole sign-off and the views
 =========================================================================
 
-This is the run of release 1.0, commit 60088b1 (tag v1.0): the signed
+This is the run of release 1.0, commit 60088b1: the signed
 database passed the whole sign-off, every own check, and both own checks of
 the hand-off views.
 

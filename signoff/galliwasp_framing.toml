@@ -19,6 +19,41 @@ gds = "build/flow/results/asap7/galliwasp/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/galliwasp/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "_41634_", "_41635_", "_41636_", "_41637_", "_41638_", "_41639_", "_41640_", "_41641_",
+  "_41642_", "_41643_", "_41645_", "_41646_", "_41647_", "_41648_", "_41649_", "_41650_",
+  "_41651_", "_41652_", "_41653_", "_41654_", "_41655_", "_41656_", "_41659_", "_47551_",
+  "_47553_", "_47554_", "_47555_", "_47639_", "_47640_", "_47641_", "_47642_", "_47643_",
+  "_47644_", "_47875_", "_47876_", "_47877_", "_47878_", "_47879_", "_47880_", "_47881_",
+  "_47882_", "_47883_", "_47884_", "_47885_", "_47886_", "_66729_", "_66734_", "_66735_",
+  "_66776_", "_66777_", "_66778_", "_66779_", "_67457_", "_67458_", "_67459_", "_67460_",
+  "_67461_", "_67462_", "_67463_", "_67464_", "_67465_", "_67466_", "_67467_", "_67468_",
+  "_67469_", "_67470_", "_67471_", "_67472_", "_67473_", "_67474_", "_67475_", "_67477_",
+  "_67478_", "_67479_", "_67480_", "_67481_", "_67482_", "_67483_"
+]
+reason = "release 1.1 is the framing change made as an ECO on release 1.0's signed database; the cells of the old cones that drive nothing after the patch are removed"
+
+# the frozen check's figures, with the bounds that the specification derives from the size of the
+# change (section Release 1.1)
+[[goal]]
+figure = "cells_added"
+max = 970
+
+[[goal]]
+figure = "cells_removed"
+max = 310
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2200
 
 [[macro]]
 name = "fakeregfile_128x64"

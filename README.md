@@ -12,7 +12,7 @@ in [doc/integration.rst](doc/integration.rst).
 
 ![Routed design](runs/galliwasp_routed.png)
 
-Release 1.0 is commit 60088b1, tagged `v1.0`, and it is signed off.
+Release 1.0 is commit 60088b1, and it is signed off.
 `make signoff` ran the whole sign-off in both modes at every corner on the
 signed database and ended
 `SIGNOFF PASS galliwasp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`,
@@ -34,8 +34,27 @@ The project's own checks (scan shift, four-state, clock plan, cell report,
 mutant equivalence) passed on the same database.
 Timing of paths through the register files, power and IR drop rest on the
 macros' typical-only views and are estimates.
-Commits after 60088b1 change only this README, doc/integration.rst, runs/
-and signoff/pending.
+Commits after 60088b1 leave release 1.0's RTL, bench and database scripts as
+they are: `make` still rebuilds release 1.0's database, and in a new build of
+5faeb19 its sign-off passed again with the same figures and every own check
+([eco_framing](runs/eco_framing.rst)).
+
+Release 1.1 is in progress and not signed off. It takes a framing set (SHP,
+SDP, END, EDB or SLC) with one of its four symbols out of place, flags only
+the repaired lane at a deskew realignment, and reads 0x55C1_0002 from ID
+(specification, sections Framing sets on receive and Release 1.1). The change
+was reviewed before its RTL (design review, rows 19 to 23), and it is a patch
+in [eco/](eco/) that `make` applies to a copy of the RTL and bench. It is
+made as an ECO on release 1.0's signed database by `make eco-framing`: the
+changed registers' cones are copied in, the dead gates removed, the hold
+repair runs at 15 ps, and the touched nets are routed with every other wire
+held. The patched bench passes all twelve runs, coverage is 97.3% of lines
+and 96.4% of branches, mutants 27 of 30 and 19 of 20, and the sign-off's
+equivalence check proves the patched database against the new synthesis.
+The routed pass is not clean yet: new wires come within the corner and
+end-of-line spacing of held wires ([eco_framing](runs/eco_framing.rst)), so
+no release 1.1 database has passed the sign-off and no release 1.1 views are
+built.
 
 The RTL was frozen at commit 3ec1327 (see the specification's section RTL
 freeze).
@@ -70,7 +89,7 @@ Figures that rest on the register files' typical-only views are estimates.
 | Hold cells | (review: under 1,000) | 1,572 from the flow (1,473 after the tree, 99 at global route), none added by the ECO (open) | [release_1_0](runs/release_1_0.rst) |
 | Static IR drop | at most 3% per rail | 1.51% VDD, 1.21% VSS (estimate) | release run (60088b1) |
 | Power on the workload | reported | 103.2 mW at the typical corner (estimate) | release run (60088b1) |
-| DRC | clean | sign-off: 0 markers in its draw of 36 windows; the platform's deck over the whole die: 4,681 markers on the c0e8ec1 build (open, [drc_full](runs/drc_full.rst)) | release run (60088b1), `make drc` |
+| DRC | clean | sign-off: 0 markers in its draw of 36 windows; the platform's deck over the whole die: 122,205 markers, every one in a rule that the sign-off names as broken by stock blocks too ([drc_full](runs/drc_full.rst)) | release run (60088b1); `make drc` on release 1.0's GDS rebuilt at 5faeb19 |
 | Port buffers | every switching port | every port buffered | release run (60088b1) |
 | RTL comparison | proved | passed with the merged, widened and copied registers listed under `[[retimed]]` | release run (60088b1) |
 | Synthesized cells | about 50,000 (estimate) | 38,843 counted by the sign-off, 35,588 without buffers and ties in the flow's statistics; the count is below the estimate, and the specification corrects its planned size to about 36,000 | release run (60088b1) |
@@ -100,14 +119,16 @@ report, each with its self-test, and the DRC count's self-test.
 | `make model` | reference model check and both Murphi models (outside CI) |
 | `make bench` | the testbench, coverage and mutants on the RTL through `signoff` |
 | `make synth` ... `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | the flow, one database a stage, each rerun when the content of its inputs changes |
-| `make signoff` | builds the GDS and the signed database (`make eco-signed`: the ECO stage's metal-free pass at a 1 ps hold target, variant `eco`), then runs `signoff run signoff/galliwasp.toml --record` on it (which rewrites runs/signoff.csv) and the project's own checks below; fails if any of them fails |
+| `make signoff` | builds release 1.0's GDS and signed database (`make eco-signed`: the ECO stage's metal-free pass at a 1 ps hold target, variant `eco`) and release 1.1's (`make eco-framing`, variant `framing`), then runs `signoff run --record` with signoff/galliwasp.toml and signoff/galliwasp_framing.toml and the project's own checks below on each database; fails if any of them fails |
+| `make eco-framing` | release 1.1: applies the patches in eco/ to a copy (`make eco-src`), synthesizes it (`make eco-synth`), copies the changed registers' cones into release 1.0's signed database, repairs hold to 15 ps, routes the touched nets with every other wire held, fills, extracts and times both modes at every corner |
+| `make route-check` | the router's own rule check of a routed database (`ROUTE_CHECK_DB`), as a detailed route on it would start from |
 | `make scan-shift` | shifts a pattern through all 13 scan chains of the final netlist (Icarus) |
 | `make four-state` | RTL from unknown states through reset in Icarus; no control output may stay unknown |
 | `make clock-plan` | insertion, skew, gated share and enable slack of every clock at the slow corner |
 | `make cell-report` | utilization at the floorplan and final, and the final SLVT share (at most 32%) |
 | `make check-floorplan` | the project's floorplan and scan check on the placed design |
 | `make equiv` | proves the three mutants that no bench can catch equivalent to the RTL (Yosys and ABC, about 4 minutes, run by `make signoff`) |
-| `make drc` | the platform's KLayout deck over the whole signed GDS in 48 overlapping windows (outside CI, about 80 minutes at 6 jobs) |
+| `make drc` | the platform's KLayout deck over the whole signed GDS in 48 flat overlapping windows (outside CI, about 50 minutes at 4 jobs) |
 | `make eco ECO_SOURCE_VARIANT=A ECO_VARIANT=B` | hold repair on a routed database: hold cells with an incremental route (`ECO_KIND=route`, the default) or RVT swaps with no wire change (`ECO_KIND=swap`), then extraction and one-corner timing of both modes; fails on any loss |
 | `make views`, `make views-check` | hand-off views of the signed-off database and their own checks (see [doc/integration.rst](doc/integration.rst)) |
 
@@ -163,25 +184,36 @@ The closure work closed:
 - First access after each reset on its own domain: core and tx passed as
   specified; the lane step failed and was fixed in the RTL at 9f21fd5
   ([lane_reset_recovery](runs/lane_reset_recovery.rst)).
+- Whole-die DRC: the 739 front-end markers of the first count were made by
+  the stage's windows (cells cut at the clip edge, and cell markers read in
+  cell coordinates). The windows are now flat and the count fails on either
+  fault; on release 1.0's GDS every one of the 122,205 markers lies in a rule
+  that the sign-off names as broken by stock blocks
+  ([drc_full](runs/drc_full.rst)).
 
 Open (each stands in [signoff/pending](signoff/pending) under a key of the
 project's own):
 
-- The platform's DRC deck over the whole die reported 4,681 markers on the
-  c0e8ec1 build ([drc_full](runs/drc_full.rst)): 739 on front-end layers
-  that only the kit's standard cells draw, and most of the rest on M1, V1, M4
-  and M5 corner, end-cap and parallel-run-length rules that the router's
-  technology LEF does not carry. None was fixed, and the release GDS was not
-  run through it. The sign-off's own DRC stays the verdict.
-- Hold cells: 1,572, above the aim of 1,000 (see above).
-- Hold margin is thin: +1.9 ps at the fast corner on the scan_in[6] port path
-  after the metal-free ECO pass. The routed ECO pass, which would lift every
-  fast-corner hold slack to 15 ps, put 535 cells in on the release database,
-  but its detailed route ended at 89 violations on clock nets with
-  non-default rules beside the rails, so it is not proven.
+- Release 1.1 is not signed off. The routed pass holds every wire that the
+  ECO does not touch as special wire, which keeps the router off the clock
+  nets that it could not route again before, and the router ends at 0
+  violations. But the router does not hold new wire to the corner and
+  end-of-line spacing of special wire, and the sign-off's routing check found
+  155 such violations on the first result, with 39 nets left open by the
+  patch session (fixed since). Freeing the held nets named beside new wire
+  and routing them again took the count from 210 to 197 in two rounds, so it
+  does not converge yet ([eco_framing](runs/eco_framing.rst)).
+- Hold cells: 1,572 in release 1.0, above the aim of 1,000 (see above);
+  release 1.1's repair to 15 ps adds 531.
+- Hold margin: +1.9 ps at the fast corner on the scan_in[6] port path in
+  release 1.0. Release 1.1's hold repair read +12.1 ps in a sign-off run on
+  its first routed result, which still had open nets.
 - The TX regional gate's 18-cycle bound is checked by a probe outside the
   bench, not in every run, and mutant 29 (the idle count stuck so that TX
   never closes) still survives, because it changes nothing at the ports.
+- The EDB class of link_rx changes nothing at the ports, because a K beat at
+  the END position gives the same outcome; a mutant that holds it at 0,
+  tried by hand outside the sign-off's draw, survives.
 
 Weaknesses known and left as they are:
 
@@ -191,8 +223,12 @@ Weaknesses known and left as they are:
 - The gated share of core_clk flops is 86.3%, just over the plan's 85%.
 - The regions are not fenced, so the TX and BUF trees span most of the die.
 - Three-bit lane word counts limit how far a lane can slip.
-- Exact framing symbols are needed, so a lost word on SHP, SDP or END costs a
-  Recovery.
+- Release 1.0 needs exact framing symbols, so a lost word on SHP, SDP or END
+  costs a Recovery; release 1.1 changes that and is not signed off yet.
+- The router's check of a routed database read afresh finds 478 violations
+  on release 1.0 (end-of-line keep-out, spacing and corner spacing on M2 to
+  M4) that the routing session itself ended without and that the sign-off's
+  routing check does not find ([eco_framing](runs/eco_framing.rst)).
 - A core reset alone needs the partner's reset too.
 - A burst lost at a lane reset costs one U0 recovery period (1 ms by default)
   before the link is back in U0.
