@@ -42,6 +42,20 @@ foreach file [list $touched_file $freed_file] {
   close $handle
 }
 
+# a freed net is routed again from its guides, since kept wire left the same shorts in a second pass
+set freed_names {}
+if {[file exists $freed_file]} {
+  set handle [open $freed_file]
+  set freed_names [split [string trim [read $handle]] \n]
+  close $handle
+}
+foreach name $freed_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # held nets
 # Every routed net that the ECO did not touch becomes special, its segments and vias copied shape by
 # shape, so that the router treats them as fixed metal and routes only the touched nets.
