@@ -141,3 +141,9 @@ route-check:
 	ROUTE_CHECK_INPUT=$(abspath $(ROUTE_CHECK_DB)) ROUTE_CHECK_OUTPUT=$(abspath $(ROUTE_CHECK_REPORT)) \
 	  $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl NUM_CORES=$(FRAMING_CORES) RUN_LOG_NAME_STEM=route_check
 	@echo "$$(grep -c 'violation type' $(ROUTE_CHECK_REPORT)) violations in $(ROUTE_CHECK_REPORT)"
+
+# the four-state simulation on the patched RTL, each patched file standing in for its original
+FRAMING_RTL_PATCHED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(FRAMING_PATCHES))
+.PHONY: four-state-framing
+four-state-framing: $(FRAMING_DESIGN)
+	tests/fourstate/run.sh build/fourstate/framing $(foreach file,$(FRAMING_RTL_PATCHED),$(file)=$(FRAMING_SRC)/$(file))

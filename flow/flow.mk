@@ -163,10 +163,11 @@ synth-count:
 
 # utilization at the floorplan and final, and the final SLVT share
 CELL_REPORT_DBS ?= $(FLOORPLAN_ODB) $(FINAL_ODB)
+CELL_REPORT_FILE ?= build/reports/cells.txt
 .PHONY: cell-report
 cell-report:
-	@mkdir -p build/reports
-	CELL_REPORT_DBS="$(CELL_REPORT_DBS)" CELL_REPORT_FILE=build/reports/cells.txt openroad -no_init -exit -threads 1 flow/cell_report.tcl
+	@mkdir -p $(dir $(CELL_REPORT_FILE))
+	CELL_REPORT_DBS="$(CELL_REPORT_DBS)" CELL_REPORT_FILE=$(CELL_REPORT_FILE) openroad -no_init -exit -threads 1 flow/cell_report.tcl
 
 # a missing database must stop the report
 .PHONY: cell-report-selftest
