@@ -173,6 +173,12 @@ removed cells, which are now listed with their reason. What passed there:
    * - frozen figures
      - 715 added, 78 removed, 0 moved, 0 resized, 1,553 nets rerouted
 
+``make drc`` on the same first result's GDS counted 122,421 markers, 122,279
+of them in rules that the sign-off names as broken by stock blocks and 142 in
+others: M2.S.6 46, M3.S.6 94 (corner-to-corner spacing) and M4.S.2 2. They
+are the corner and end-of-line misses of the new wire above, where release
+1.0's GDS has none (record drc_full).
+
 Not run
 -------
 
