@@ -143,8 +143,24 @@ cannot move special wire. Their new wiring is spliced into the patched DEF
 The remaining 468 and 450 lie between held nets alone, the source's own 478
 less those that the routed nets replaced. The count beside routed nets fell
 from 210 to 197 only, because each freed net, routed again, comes close to
-held nets of its own. The pass does not converge this way, and release 1.1
-is not signed off.
+held nets of its own. A third round (1,880 nets) was stopped in its second
+iteration, at 364 violations, to try the variant below.
+
+A variant kept every routed net with wire in the ECO's region (tiles of 1 um
+under the touched nets' global routes, widened by one tile) regular, wire and
+all, and held only the rest. The hold cells lie all over the die, so the
+region covered 9,846 tiles, 33,649 nets stayed regular and 7,026 were held.
+The router went from 1,768 violations to 410 and then stopped in its third
+iteration, as the stage's routed pass did on this database before::
+
+   [ERROR DRT-1231] Pin framer\[0\].framer.rmmi_tx_data\[15\]$_SDFFE_PN0P_/SI does not have access point
+
+It was not kept. The pass does not converge by either means yet, and release
+1.1 is not signed off. Two ways are left to try: a region cut to the new cells
+and the pins whose nets changed, rather than the touched nets' whole global
+routes; and a last regular route over the whole result with only the
+clock nets held, once the router's 478 checker-only violations of the source
+are understood.
 
 Sign-off of the first result
 ----------------------------
