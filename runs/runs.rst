@@ -145,3 +145,27 @@ routing.
      - routing 0
      - 0 in the sign-off's draw (two M5.W.3 edges before the trunk rule was narrowed)
      - 6,345 um2 of cells in a 158.42 x 106.34 um die
+   * - release_1_0 (rebuilt)
+     - release 1.0's sources rebuilt from a checkout of 5faeb19 on a new machine, empty build folder: SIGNOFF PASS and every own check
+     - +23.1 (sign-off, slow corner)
+     - 0
+     - +1.9 (sign-off, fast corner)
+     - routing 0
+     - 0 in the sign-off's draw
+     - 6,345 um2 of cells in a 158.42 x 106.34 um die
+   * - drc_full (fixed stage)
+     - the platform's DRC deck over release 1.0's GDS in 48 flat windows
+     - not run
+     - not run
+     - not run
+     - not run
+     - 122,205, all in rules that the sign-off names as broken by stock blocks
+     - not measured
+   * - eco_framing (first routed result)
+     - release 1.1 ECO on release 1.0's signed database, held-wire route; sign-off FAIL (frozen exceptions since listed, routing, drc, lvs with 39 open nets, parasitics, record)
+     - +23.1 (sign-off, slow corner, 39 nets unextracted)
+     - 0
+     - +12.1 (sign-off, fast corner, 39 nets unextracted)
+     - routing 155 (corner and end-of-line beside new wire)
+     - 43 beyond the stock rules in the sign-off's draw; 142 with the deck over the whole die
+     - 6,408 um2 of cells, 715 added and 78 removed
