@@ -198,9 +198,11 @@ are the corner and end-of-line misses of the new wire above, where release
 Not run
 -------
 
-No routed release 1.1 database has passed the sign-off, so the own checks
-(scan shift on the ECO's netlist, four-state on the patched RTL, clock plan,
-cell report), the release bars, the views and the clean-checkout run of
-``make signoff`` have not been run on release 1.1. The rounds above were run
+No routed release 1.1 database has passed the sign-off, so the clock plan,
+the cell report, the release bars, the views and the clean-checkout run of
+``make signoff`` have not been run on release 1.1. Two own checks ran on the
+way: ``make four-state-framing`` passed on the patched RTL, and the scan shift
+passed on the ECO's netlist after the first freeing round (13 chains, 8,044
+flops, 865 shifts; no flop was added, so the chains are release 1.0's). The rounds above were run
 by hand, step by step, with the pass's scripts; ``make eco-framing`` now
 chains them, but has not yet been run in one piece.
