@@ -2050,6 +2050,8 @@ The new cells are placed with every other cell held, the hold repair of the
 ECO stage runs at its 15 ps target, and the touched nets are routed with
 every other wire held, then filled, extracted and timed in both modes at
 every corner.
+A held net that the router's check of the result finds beside new wire is
+routed again with the touched nets in the next round.
 
 The goals of the frozen check follow from the size of the change.
 
