@@ -155,12 +155,36 @@ iteration, as the stage's routed pass did on this database before::
 
    [ERROR DRT-1231] Pin framer\[0\].framer.rmmi_tx_data\[15\]$_SDFFE_PN0P_/SI does not have access point
 
-It was not kept. The pass does not converge by either means yet, and release
-1.1 is not signed off. Two ways are left to try: a region cut to the new cells
-and the pins whose nets changed, rather than the touched nets' whole global
-routes; and a last regular route over the whole result with only the
-clock nets held, once the router's 478 checker-only violations of the source
-are understood.
+It was not kept. A last trial, run from a scratch copy of the script and not
+committed, cut the region to the cells on touched nets (7,915 tiles), held
+every clock net and every net with a non-default rule, kept 30,361 nets
+regular and cleared the wire of a net that stopped the router with DRT-1231.
+The two pins of the earlier job stopped it again (``rmmi_tx_data[15]`` of
+framer 0 and ``rx_beat_data[21]`` of the descrambler); the retry then went
+from 2,291 violations to 801 in twelve iterations and stayed there:
+
+.. list-table:: Last trial, 801 violations left
+   :header-rows: 1
+
+   * - Violations
+     - Between
+   * - 402, 114 and 30 end-of-line keep-out on M3, M3 and M4
+     - untouched nets alone (114 with a clock net)
+   * - 98 and 28 end-of-line spacing on M3
+     - untouched nets alone (28 with a clock net)
+   * - 52 shorts and 33 end-of-line keep-out on M2
+     - a touched net and another
+
+So a router that may rip up untouched nets stalls on the end-of-line rules
+that its own fresh check already counts on release 1.0's database (the 478
+above) and that the sign-off's routing check does not find. That, not the new
+cells, is what stops a regular pass on this database, and it is why the
+untouched wires are held. The held-wire pass does not converge yet either,
+because new wire comes too close to held wire, and release 1.1 is not signed
+off. What is left to try: hold the untouched wires and give the router the
+corner and end-of-line spacing to them in another way, for example as routing
+blockages or by routing the touched nets with those rules against regular
+copies of the held shapes on a layer stack of their own.
 
 Sign-off of the first result
 ----------------------------
