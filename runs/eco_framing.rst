@@ -181,10 +181,10 @@ above) and that the sign-off's routing check does not find. That, not the new
 cells, is what stops a regular pass on this database, and it is why the
 untouched wires are held. The held-wire pass does not converge yet either,
 because new wire comes too close to held wire, and release 1.1 is not signed
-off. What is left to try: hold the untouched wires and give the router the
-corner and end-of-line spacing to them in another way, for example as routing
-blockages or by routing the touched nets with those rules against regular
-copies of the held shapes on a layer stack of their own.
+off. What is left to try: give the router the corner and end-of-line rules
+against held wire in another way (routing blockages drawn around held wire to
+the rules' reach, for example), or settle why its fresh check counts the 478
+that its routing session and the sign-off do not.
 
 Sign-off of the first result
 ----------------------------
