@@ -2050,8 +2050,14 @@ The new cells are placed with every other cell held, the hold repair of the
 ECO stage runs at its 15 ps target, and the touched nets are routed with
 every other wire held, then filled, extracted and timed in both modes at
 every corner.
-A held net that the router's check of the result finds beside new wire is
-routed again with the touched nets in the next round.
+The router holds special wire to its spacing but not to the corner and
+end-of-line rules, so each round of the route ends with the router's check of
+the whole result.
+The nets of every violation between a routed net and another are regular in
+the next round, each with its wire, so that the router sees the rule between
+them and mends the wire where it breaks it and nowhere else; the nets of a
+violation that is found again at the same place are routed again from their
+guides.
 
 The goals of the frozen check follow from the size of the change.
 

@@ -23,7 +23,14 @@ FRAMING_SYNTH_VARIANT := framing_synth
 FRAMING_SYNTH_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(FRAMING_SYNTH_VARIANT)
 FRAMING_NETLIST := $(FRAMING_SYNTH_RESULTS)/1_2_yosys.v
 
-$(FRAMING_NETLIST): $(FRAMING_DESIGN) $(STAMPS)/synth.sha
+# it reruns when the patched RTL's content or synthesis's own inputs change, not when the bench does
+FRAMING_SYNTH_STAMP := $(FRAMING_SYNTH_RESULTS)/stamps/rtl.sha
+$(FRAMING_SYNTH_STAMP): FORCE $(FRAMING_DESIGN)
+	@mkdir -p $(@D)
+	@{ cd $(FRAMING_SRC) && sha256sum $$(python3 -c 'import json; print(" ".join(json.load(open("$(CURDIR)/design.json"))["files"]))'); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FRAMING_NETLIST): $(FRAMING_SYNTH_STAMP) $(STAMPS)/synth.sha
 	$(ORFS) FLOW_VARIANT=$(FRAMING_SYNTH_VARIANT) clean_synth
 	$(ORFS) FLOW_VARIANT=$(FRAMING_SYNTH_VARIANT) \
 	  VERILOG_FILES="$(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(FRAMING_DESIGN)"))["files"]))' 2>/dev/null))" \
@@ -45,6 +52,9 @@ FRAMING_ROUTE_CORES := 12
 # a pass of the held-wire route stops here: its first two runs settled in seven iterations, and what is
 # left then needs a held net freed (flow/eco_route_held.tcl)
 FRAMING_ROUTE_ITERATIONS := 12
+# rounds of the held-wire route: the first routes the touched nets, each later one mends the nets that
+# the router's check of the whole result found too close to another (flow/eco_route_free.py)
+FRAMING_ROUNDS := 1 2 3 4 5 6 7 8 9 10
 # the stage's hold target (flow/eco.mk), repaired with 1 ps to spare
 FRAMING_HOLD_TARGET := 15
 FRAMING_HOLD_MARGIN := 16
@@ -56,12 +66,13 @@ FRAMING_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FRAMING_RUN = $(FRAMING_ORFS) run
 
 FRAMING_INPUTS_cones := flow/eco_cones.py flow/eco_nets.tcl
-FRAMING_INPUTS_patch := flow/eco_framing.tcl flow/eco_route_held.tcl flow/eco_splice.py flow/eco_finish.tcl \
-  flow/route_check.tcl flow/eco_route_free.py constraints/func.sdc
+FRAMING_INPUTS_patch := flow/eco_framing.tcl constraints/func.sdc
+FRAMING_INPUTS_route := flow/eco_route_held.tcl flow/eco_splice.py flow/eco_finish.tcl flow/route_check.tcl \
+  flow/eco_route_free.py
 FRAMING_STAMPS := $(FRAMING_RESULTS)/stamps
 $(FRAMING_STAMPS)/%.sha: FORCE $$(FRAMING_INPUTS_$$*)
 	@mkdir -p $(@D)
-	@{ sha256sum $(FRAMING_INPUTS_$*); echo "$(FRAMING_REGISTERS) $(FRAMING_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FRAMING_CORES) $(FRAMING_ROUTE_CORES) $(FRAMING_ROUTE_ITERATIONS)"; } > $@.new
+	@{ sha256sum $(FRAMING_INPUTS_$*); echo "$(FRAMING_REGISTERS) $(FRAMING_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FRAMING_CORES) $(FRAMING_ROUTE_CORES) $(FRAMING_ROUTE_ITERATIONS) $(FRAMING_ROUNDS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the nets of the signed database with their drivers, and the cones against release 1.0's netlist
@@ -74,10 +85,8 @@ $(FRAMING_CONES): $(FRAMING_NETLIST) $(SIGNED_RESULTS)/6_final.odb $(FRAMING_STA
 	  --registers "$(FRAMING_REGISTERS)" --out $@
 
 # the patch on release 1.0's signed database, with the extraction that its sign-off read: cones, dead
-# gates, placement and repair, then the touched nets routed with every other wire held, spliced back
-# and filled. Each round ends with the router's check of the whole result, and the held nets that it
-# finds beside a routed net are routed again in the next round.
-$(FRAMING_RESULTS)/6_final.odb: $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/6_final_SS.spef $(FRAMING_CONES) \
+# gates, placement and repair; its DEF, with the touched nets' wire removed, and their list
+$(FRAMING_RESULTS)/6_eco_placed.def: $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/6_final_SS.spef $(FRAMING_CONES) \
 	$(FRAMING_STAMPS)/patch.sha
 	@mkdir -p $(FRAMING_RESULTS) $(FRAMING_REPORTS)
 	rm -f $(FRAMING_RESULTS)/6_* $(FRAMING_REPORTS)/eco_*
@@ -87,24 +96,46 @@ $(FRAMING_RESULTS)/6_final.odb: $(SIGNED_RESULTS)/6_final.odb $(SIGNED_RESULTS)/
 	  ECO_HOLD_MARGIN=$(FRAMING_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	  $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_framing.tcl NUM_CORES=$(FRAMING_CORES) RUN_LOG_NAME_STEM=6_eco_framing
-	for round in 1 2 3 4; do \
+
+# the touched nets routed with every other wire held, spliced back and filled. Each round ends with the
+# router's check of the whole result; the nets of a violation between a routed net and another are
+# regular in the next round, with their wire, so that the router mends it (flow/eco_route_free.py).
+$(FRAMING_RESULTS)/6_final.odb: $(FRAMING_RESULTS)/6_eco_placed.def $(FRAMING_STAMPS)/route.sha
+	rm -f $(FRAMING_RESULTS)/6_final.* $(FRAMING_RESULTS)/6_1_merged.gds $(FRAMING_RESULTS)/6_eco_base_* \
+	  $(FRAMING_RESULTS)/6_eco_route_* $(FRAMING_RESULTS)/6_eco_freed_* $(FRAMING_RESULTS)/6_eco_routed_nets.txt \
+	  $(FRAMING_RESULTS)/6_eco_markers.txt $(FRAMING_RESULTS)/6_eco_spliced* $(FRAMING_REPORTS)/eco_route*
+	cp $(FRAMING_RESULTS)/6_eco_placed.def $(FRAMING_RESULTS)/6_eco_base_1.def
+	cp $(FRAMING_RESULTS)/6_eco_touched.txt $(FRAMING_RESULTS)/6_eco_route_1.txt
+	touch $(FRAMING_RESULTS)/6_eco_freed_1.txt
+	for round in $(FRAMING_ROUNDS); do \
 	  for pass in 1 2 3; do \
-	    ECO_ROUTE_ITERATIONS=$(FRAMING_ROUTE_ITERATIONS) $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl \
+	    before=$$(cksum < $(FRAMING_RESULTS)/6_eco_freed_$$round.txt); \
+	    ECO_ROUTE_BASE=$(FRAMING_RESULTS)/6_eco_base_$$round.def ECO_ROUTE_NETS=$(FRAMING_RESULTS)/6_eco_route_$$round.txt \
+	    ECO_ROUTE_FREED=$(FRAMING_RESULTS)/6_eco_freed_$$round.txt ECO_ROUTE_ITERATIONS=$(FRAMING_ROUTE_ITERATIONS) \
+	      $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route_held.tcl \
 	      NUM_CORES=$(FRAMING_ROUTE_CORES) RUN_LOG_NAME_STEM=6_eco_route_held_$${round}_$$pass && break; \
-	    [ $$pass -lt 3 ] && [ -s $(FRAMING_RESULTS)/6_eco_freed.txt ] || exit 1; \
+	    [ $$pass -lt 3 ] && [ "$$(cksum < $(FRAMING_RESULTS)/6_eco_freed_$$round.txt)" != "$$before" ] && continue; \
+	    grep -qx 'unrouted 0' $(FRAMING_REPORTS)/eco_route.txt || exit 1; \
+	    echo "round $$round: the router's violations are left to the check and the next round"; break; \
 	  done; \
-	  cat $(FRAMING_RESULTS)/6_eco_touched.txt $$(ls $(FRAMING_RESULTS)/6_eco_freed.txt 2> /dev/null) > $(FRAMING_RESULTS)/6_eco_routed_nets.txt; \
-	  $(PYTHON) flow/eco_splice.py $(FRAMING_RESULTS)/6_eco_placed.def $(FRAMING_RESULTS)/6_eco_routed_scratch.def \
-	    $(FRAMING_RESULTS)/6_eco_routed_nets.txt $(FRAMING_RESULTS)/6_eco_spliced.def || exit 1; \
+	  cat $(FRAMING_RESULTS)/6_eco_route_$$round.txt $(FRAMING_RESULTS)/6_eco_freed_$$round.txt | sort -u \
+	    > $(FRAMING_RESULTS)/6_eco_spliced_nets.txt; \
+	  cat $(FRAMING_RESULTS)/6_eco_spliced_nets.txt $$(ls $(FRAMING_RESULTS)/6_eco_routed_nets.txt 2> /dev/null) | sort -u \
+	    > $(FRAMING_RESULTS)/6_eco_routed_nets.new && \
+	    mv $(FRAMING_RESULTS)/6_eco_routed_nets.new $(FRAMING_RESULTS)/6_eco_routed_nets.txt; \
+	  $(PYTHON) flow/eco_splice.py $(FRAMING_RESULTS)/6_eco_base_$$round.def $(FRAMING_RESULTS)/6_eco_routed_scratch.def \
+	    $(FRAMING_RESULTS)/6_eco_spliced_nets.txt $(FRAMING_RESULTS)/6_eco_spliced.def || exit 1; \
 	  $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl NUM_CORES=1 RUN_LOG_NAME_STEM=6_eco_finish_$$round || exit 1; \
 	  ROUTE_CHECK_INPUT=$(FRAMING_RESULTS)/6_final.odb ROUTE_CHECK_OUTPUT=$(FRAMING_REPORTS)/eco_route_check_$$round.rpt \
-	    $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl NUM_CORES=$(FRAMING_ROUTE_CORES) RUN_LOG_NAME_STEM=6_eco_route_check_$$round \
+	    $(FRAMING_RUN) RUN_SCRIPT=$(CURDIR)/flow/route_check.tcl NUM_CORES=$(FRAMING_CORES) RUN_LOG_NAME_STEM=6_eco_route_check_$$round \
 	    || exit 1; \
+	  next=$$((round + 1)); \
 	  $(PYTHON) flow/eco_route_free.py $(FRAMING_REPORTS)/eco_route_check_$$round.rpt $(FRAMING_RESULTS)/6_eco_routed_nets.txt \
-	    $(FRAMING_RESULTS)/6_eco_freed.txt; \
+	    $(FRAMING_RESULTS)/6_eco_markers.txt $(FRAMING_RESULTS)/6_eco_route_$$next.txt $(FRAMING_RESULTS)/6_eco_freed_$$next.txt; \
 	  status=$$?; \
 	  [ $$status -eq 0 ] && break; \
-	  [ $$status -eq 1 ] && [ $$round -lt 4 ] || exit 1; \
+	  [ $$status -eq 1 ] && [ $$round -lt $(lastword $(FRAMING_ROUNDS)) ] || exit 1; \
+	  mv $(FRAMING_RESULTS)/6_eco_spliced.def $(FRAMING_RESULTS)/6_eco_base_$$next.def; \
 	done
 	cp $(SIGNED_RESULTS)/6_final.sdc $(FRAMING_RESULTS)/6_final.sdc
 
@@ -147,3 +178,12 @@ FRAMING_RTL_PATCHED = $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\).*|\1|p' $(F
 .PHONY: four-state-framing
 four-state-framing: $(FRAMING_DESIGN)
 	tests/fourstate/run.sh build/fourstate/framing $(foreach file,$(FRAMING_RTL_PATCHED),$(file)=$(FRAMING_SRC)/$(file))
+
+# the picture of release 1.1's routed database for the run records
+.PHONY: eco-framing-picture
+eco-framing-picture: $(FRAMING_RESULTS)/6_final.odb
+	PICTURE_DB=$(FRAMING_RESULTS)/6_final.odb PICTURE_ROUTED=$(FRAMING_RESULTS)/6_eco_routed_nets.txt \
+	  PICTURE_BOXES=$(FRAMING_REPORTS)/picture_boxes.txt openroad -no_init -exit -threads 1 flow/picture_eco.tcl
+	klayout -zz -r flow/picture_eco.py -rd boxes_file=$(FRAMING_REPORTS)/picture_boxes.txt \
+	  -rd image_file=$(FRAMING_REPORTS)/galliwasp_framing_routed.png
+	convert $(FRAMING_REPORTS)/galliwasp_framing_routed.png -colors 64 runs/galliwasp_framing_routed.png

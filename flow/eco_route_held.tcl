@@ -8,10 +8,16 @@ proc fail {message} {
   utl::error FLW 960 $message
 }
 
-set placed_def $results/6_eco_placed.def
-set touched_file $results/6_eco_touched.txt
-set freed_file $results/6_eco_freed.txt
-foreach file [list $placed_def $touched_file] {
+# ECO_ROUTE_BASE: the DEF of this round (the patch session's, then the last round's splice)
+# ECO_ROUTE_NETS: the nets that this round routes, with any wire that the base gives them: the touched
+#   nets, which have none, then the nets named by the last round's check, whose wire the router mends
+#   where it breaks a rule and keeps elsewhere
+# ECO_ROUTE_FREED: held nets that a pass of this round found in the way (router's shorts); their wire is
+#   removed and they are routed again from guides, since kept wire left the same shorts in a second pass
+set base_def $::env(ECO_ROUTE_BASE)
+set route_file $::env(ECO_ROUTE_NETS)
+set freed_file $::env(ECO_ROUTE_FREED)
+foreach file [list $base_def $route_file] {
   if {![file exists $file]} {
     fail "$file is missing"
   }
@@ -24,37 +30,39 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-log_cmd read_def $placed_def
+log_cmd read_def $base_def
 set block [ord::get_db_block]
 
-# the touched nets, and the held nets that an earlier pass found in the way of a touched one
-set touched [dict create]
-foreach file [list $touched_file $freed_file] {
+proc read_names {file} {
   if {![file exists $file]} {
-    continue
+    return {}
   }
   set handle [open $file]
-  foreach name [split [string trim [read $handle]] \n] {
-    if {$name ne ""} {
-      dict set touched $name 1
-    }
-  }
+  set names [lsearch -all -inline -not [split [string trim [read $handle]] \n] ""]
   close $handle
+  return $names
 }
-
-# a freed net is routed again from its guides, since kept wire left the same shorts in a second pass
-set freed_names {}
-if {[file exists $freed_file]} {
-  set handle [open $freed_file]
-  set freed_names [split [string trim [read $handle]] \n]
-  close $handle
+set touched [dict create]
+foreach name [read_names $route_file] {
+  dict set touched $name 1
 }
-foreach name $freed_names {
+set destroyed 0
+foreach name [read_names $freed_file] {
+  dict set touched $name 1
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
+set kept 0
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    incr kept
+  }
+}
+utl::info FLW 963 "[dict size $touched] nets to route: $kept with wire kept, $destroyed freed with their wire removed"
 
 # held nets
 # Every routed net that the ECO did not touch becomes special, its segments and vias copied shape by
@@ -99,8 +107,23 @@ foreach net [$block getNets] {
 }
 utl::info FLW 961 "$held nets held as special wire ($shapes shapes); [dict size $touched] touched nets to route"
 
+# The global router skips a net that has wire, and the detailed router needs every routed net's guides,
+# so kept wire is detached while the guides are made and attached again after.
+set detached {}
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    set wire [$net getWire]
+    $wire detach
+    lappend detached [list $net $wire]
+  }
+}
 source $::env(FASTROUTE_TCL)
 log_cmd global_route -congestion_report_file $reports/eco_held_congestion.rpt -verbose
+foreach pair $detached {
+  lassign $pair net wire
+  $wire attach $net
+}
 
 set route_start [clock seconds]
 log_cmd detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1

@@ -1,6 +1,8 @@
-# the signed database: the ECO stage's result
-VIEWS_SOURCE ?= $(SIGNED_RESULTS)
-VIEWS_SPEF_DIR ?= build/signoff/galliwasp/parasitics
+# the hand-off views of the current release, 1.1: the framing ECO's signed database (make eco-framing) and
+# its sign-off's extraction. Release 1.0's views: VIEWS_SOURCE=$(SIGNED_RESULTS)
+# VIEWS_SPEF_DIR=build/signoff/galliwasp/parasitics
+VIEWS_SOURCE ?= $(FRAMING_RESULTS)
+VIEWS_SPEF_DIR ?= build/signoff/galliwasp-framing/parasitics
 VIEWS_DIR := build/views
 VIEWS_WORK := build/views_work
 VIEWS_THREADS := 1
