@@ -182,7 +182,10 @@ four-state-framing: $(FRAMING_DESIGN)
 # the picture of release 1.1's routed database for the run records
 .PHONY: eco-framing-picture
 eco-framing-picture: $(FRAMING_RESULTS)/6_final.odb
-	PICTURE_DB=$(FRAMING_RESULTS)/6_final.odb PICTURE_ROUTED=$(FRAMING_RESULTS)/6_eco_routed_nets.txt \
+	sed -n 's/^ *- \([^ ]*\) .*/\1/p' $(SIGNED_RESULTS)/6_final.def | sort > $(FRAMING_REPORTS)/picture_source_cells.txt
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(FRAMING_RESULTS)/6_final.def | sed -n 's/^ *- \([^ ]*\) .*/\1/p' | sort \
+	  | comm -13 $(FRAMING_REPORTS)/picture_source_cells.txt - > $(FRAMING_REPORTS)/picture_added_cells.txt
+	PICTURE_ADDED=$(FRAMING_REPORTS)/picture_added_cells.txt PICTURE_DB=$(FRAMING_RESULTS)/6_final.odb PICTURE_ROUTED=$(FRAMING_RESULTS)/6_eco_routed_nets.txt \
 	  PICTURE_BOXES=$(FRAMING_REPORTS)/picture_boxes.txt openroad -no_init -exit -threads 1 flow/picture_eco.tcl
 	klayout -zz -r flow/picture_eco.py -rd boxes_file=$(FRAMING_REPORTS)/picture_boxes.txt \
 	  -rd image_file=$(FRAMING_REPORTS)/galliwasp_framing_routed.png

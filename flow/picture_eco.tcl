@@ -13,6 +13,19 @@ if {[llength $routed] == 0} {
   error "no routed nets in $::env(PICTURE_ROUTED)"
 }
 
+# the cells that the ECO added: in the final DEF and not in release 1.0's
+set handle [open $::env(PICTURE_ADDED)]
+set added [dict create]
+foreach name [split [string trim [read $handle]] \n] {
+  if {$name ne ""} {
+    dict set added $name 1
+  }
+}
+close $handle
+if {[dict size $added] == 0} {
+  error "no added cells in $::env(PICTURE_ADDED)"
+}
+
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -22,9 +35,9 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set kind macro
-  } elseif {[string match "eco_framing_*" $name]} {
+  } elseif {[dict exists $added $name] && [string match "eco_framing_*" $name]} {
     set kind cone_cells
-  } elseif {[string match "hold*" $name]} {
+  } elseif {[dict exists $added $name]} {
     set kind hold_cells
   } else {
     set kind release_1.0_cells
