@@ -10,21 +10,29 @@ with twelve register file macros inside.
 Its ports and registers are specified in the interface specification, and its
 design, timing targets and floorplan in the specification.
 
-Figures in these notes come from the release run of release 1.0 (commit
-60088b1), whose signed database passed the whole sign-off in both modes at
-every corner, and from the views that ``make views`` built from it.
+Release 1.1 (commit 6ce8e51) is the current release. It is release 1.0 with
+one functional change made as an ECO on release 1.0's signed database
+(specification, section Release 1.1): the ports, pins, pin order, outline,
+clock tree and the placement of every kept cell are release 1.0's, as the
+sign-off's frozen check of release 1.1 confirmed. Its views are built by
+``make views`` from its signed database (section Release 1.1 views).
+Other figures in these notes come from the release run of release 1.0
+(commit 60088b1), whose signed database passed the whole sign-off in both
+modes at every corner, and from the views that ``make views`` built from it;
+where release 1.1 differs, section Release 1.1 views says so.
 
 Views
 -----
 
 ``make views`` writes every view into ``build/views`` from one routed database
 and the sign-off's extraction of it.
-The database is ``VIEWS_SOURCE/6_final.odb`` (by default the signed
-database, the ECO stage's result in the variant ``eco``) and the parasitics
-are ``VIEWS_SPEF_DIR/{SS,TT,FF}.spef`` (by default those of the last
-``make signoff``).
-The release views were made with both defaults, right after the release
-run's sign-off had extracted the signed database.
+The database is ``VIEWS_SOURCE/6_final.odb`` (by default release 1.1's
+signed database, the variant ``framing``) and the parasitics are
+``VIEWS_SPEF_DIR/{SS,TT,FF}.spef`` (by default those of release 1.1's last
+sign-off, ``build/signoff/galliwasp-framing/parasitics``).
+Release 1.0's views were made with ``VIEWS_SOURCE`` set to its signed
+database (the variant ``eco``) and its sign-off's parasitics, right after the
+release run's sign-off had extracted that database.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +72,67 @@ run's sign-off had extracted the signed database.
 
 ``make views-check`` compares the abstract with the database and times each
 model in a wrapper against the flat block (section Checks of the views).
+
+Release 1.1 views
+-----------------
+
+``make views views-check views-selftest`` built every view of the table
+above from release 1.1's signed database and the parasitics of its sign-off
+(``SIGNOFF PASS galliwasp-framing``), and both checks and the self-test
+passed.
+The abstract matched the database in size and in all 626 pins, with 339
+signal pins on the east M4, 180 on the west M4, 77 on the north M5 and 28 on
+the south M5, 14 ``VDD`` and 15 ``VSS`` M9 straps each inside its pin, and
+every layer from M1 to M9 covered: the same pins and straps as release 1.0's,
+since the ECO kept them.
+The models differed from the block as follows (model slack less block slack,
+positive where the model is optimistic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Setup, data ports
+     - Hold, data ports
+     - Setup, scan ports
+     - Hold, scan ports
+   * - ``func`` SS
+     - -1.7 to +8.1 ps
+     - -50.4 to +3.2 ps
+     - -0.9 to +15.1 ps
+     - -59.2 to +2.2 ps
+   * - ``func`` TT
+     - -0.3 to +6.4 ps
+     - -35.6 to +1.3 ps
+     - -1.8 to +15.5 ps
+     - -45.6 to +2.8 ps
+   * - ``func`` FF
+     - 0.0 to +5.8 ps
+     - -26.8 to +0.8 ps
+     - -2.4 to +15.3 ps
+     - -37.3 to +3.0 ps
+   * - ``shift`` SS
+     - -1.7 to +8.0 ps
+     - -50.4 to +3.3 ps
+     - -0.9 to +15.1 ps
+     - -59.2 to +2.2 ps
+   * - ``shift`` FF
+     - 0.0 to +5.8 ps
+     - -26.8 to +0.8 ps
+     - -2.4 to +15.3 ps
+     - -37.3 to +3.0 ps
+
+What changed at the boundary from release 1.0, in release 1.1's sign-off:
+setup slack +22.3 ps (func, slow corner, ``up_rxd_tready`` into
+upstream_rx; 23.1 in release 1.0), hold slack +13.6 ps (fast corner, inside
+the block), IR drop 1.51% and 1.21% and power 103.3 mW (estimates), and the
+clock plan of ``galliwasp_clock_plan.rpt``: core_clk 300.6 ps of insertion
+and 42.8 ps of skew, tx_wclk 198.2 ps and 21.6 ps, rx_wclk at most 156.0 ps
+and 11.8 ps. The port timing budgets, resets and scan chains are release
+1.0's. What the ports show for received framing sets with one symbol out of
+place is in the interface specification (section Received framing); ID reads
+0x55C1_0002, and a deskew realignment flags only the two symbols of the
+repaired lane, which count in LANE_ERRORS.
 
 Pins
 ----

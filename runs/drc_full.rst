@@ -102,6 +102,49 @@ did not include those cells. No front-end marker of the first count is left.
 By layer: front end 12,238, M1 9,131, V1 1,583, M4 and M5 1,354, and the via
 arrays of V2 to V7 97,899.
 
+Result on the release 1.1 GDS
+-----------------------------
+
+``make drc DRC_GDS=build/flow/results/asap7/galliwasp/framing/6_final.gds
+DRC_JOBS=4`` ran the same stage on release 1.1's signed GDS (made by
+``make eco-framing``, record eco_framing) and counted 122,300 markers in the
+same 18 rules, every one of them named by the sign-off as broken by stock
+blocks too; none lies in any other rule. The stage's verdict line reads
+``DRC FAIL 122300 markers`` because it counts every marker; the split is what
+decides. The first routed result of the ECO, before its route was mended in
+rounds, had 142 markers in other rules (M2.S.6 46, M3.S.6 94, M4.S.2 2); this
+result has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - Release 1.1
+     - Release 1.0 (above)
+     - c0e8ec1 (first count, old stage)
+   * - named by the sign-off as broken by stock blocks
+     - 122,300
+     - 122,205
+     - not split
+   * - all others
+     - 0
+     - 0
+     - at least 739, on front-end layers, made by the old windows
+   * - in all
+     - 122,300
+     - 122,205
+     - 4,681 (the old stage dropped every marker inside a cell outside
+       window_0_0)
+
+Rule by rule, release 1.1 against release 1.0: V7.M8.AUX.2 40,572 (same),
+V4.M5.AUX.2 26,444 (same), V6.M7.AUX.2 16,240 (same), V2.M3.AUX.2 9,034
+(same), M1.S.2 8,584 (8,580), LIG.S.4-5 8,037 (same), V5.M6.AUX.2 5,737
+(5,609), LIG.LISD.S.7 3,264 (same), V1.S.4 1,583 (same), M4.S.5 1,114
+(1,156), V0.S.1 835 (same), M1.S.6 550 (551), M5.S.5 162 (160), GATE.S.1 88
+(same), M4.S.3 27 (22), M4.S.4 15 (16), LIG.SDT.S.8 12 (same),
+GATE.ACTIVE.S.4 2 (same). The cells that the ECO added bring no front-end
+marker, and the changes lie in the routing rules that the new wire touches.
+
 Not run
 -------
 

@@ -7,7 +7,12 @@ repaired lane at a deskew realignment and reads 0x55C1_0002 from ID
 made on release 1.0's signed database (variant ``eco`` of the build of
 release 1.0's sources, whose sign-off passed again in this build with the
 figures of record release_1_0) by ``make eco-framing``, into the variant
-``framing``.
+``framing``, and its sign-off passed (section Sign-off of release 1.1).
+
+.. image:: galliwasp_framing_routed.png
+   :alt: release 1.1's routed database: release 1.0's cells in grey, the
+         copied cone cells in red, the ECO's hold cells in blue and the wire of
+         every net that the ECO routed in green (make eco-framing-picture)
 
 Changed cones
 -------------
@@ -48,21 +53,27 @@ legalized with every other cell held and a free site to either side (81 um
 in all, 1.5 um at most). The hold repair at the stage's 15 ps target (16 ps
 margin) added 531 cells, 530 of them HB4xp67, and moved or resized no cell.
 
-.. list-table:: The frozen check (sign-off)
+.. list-table:: The frozen check (sign-off of release 1.1, below)
    :header-rows: 1
 
    * - Figure
      - Value
+     - Goal (specification, Release 1.1)
    * - cells added
      - 715
+     - 970 at most
    * - cells removed
      - 78
+     - 310 at most
    * - cells moved
+     - 0
      - 0
    * - cells resized
      - 0
+     - 0
    * - nets rerouted
-     - 1,553
+     - 1,722 (1,553 on the first routed result, before the rounds)
+     - 2,200 at most
 
 The source as the router sees it
 --------------------------------
@@ -87,7 +98,13 @@ threads, with no other router or sign-off running) was run on the source:
      - the same
 
 No violation of the source names VDD or VSS, and 23 name a clock net. The
-sign-off's routing check passes on the same database. So a router that reads
+sign-off's routing check passes on the same database. Every one of the 478
+lies within 40 nm of a line of the database's 0.57 um GCell grid, in which
+the flow's router worked. The same check on a 2.85 um grid, run on three of
+the four strips of the die, found 114 of them, each one of the 478 and none
+new; so some of the class depends on where the check cuts the die, and the
+rest is wiring at the edges of the router's old GCells that its own session
+did not count. A router that reads
 a routed database afresh starts from 478 violations that its own routing
 session did not count and the sign-off does not find, and the 89 of the third
 job were not in the source as the router sees it. The pass made them: its
@@ -121,70 +138,84 @@ cannot move special wire. Their new wiring is spliced into the patched DEF
   special wire to its spacing but not to these rules, so its count of 0 did
   not show them.
 * The router's check of the whole result, with every net regular again,
-  finds them. Each round now ends with that check, and the held nets it names
-  beside a routed net are freed for the next round (``flow/eco_route_free.py``):
+  finds them. So each round of the pass ends with that check (strip by strip,
+  since the whole die at once took over 40 GB).
 
-.. list-table:: Rounds of the held-wire route (run by hand on this build)
+Four ways were tried before the one that converged:
+
+.. list-table:: Trials of the rounds (run by hand on this build)
+   :header-rows: 1
+
+   * - Trial
+     - What the next round routed
+     - Outcome
+   * - free the held nets named beside a routed net
+     - the freed nets from guides, with the touched nets
+     - 210, then 197 violations beside a routed net after two rounds: each
+       freed net, routed again, came close to held nets of its own
+   * - every routed net with wire in the ECO's region regular (tiles of 1 um
+       under the touched nets' global routes), the rest held
+     - 33,649 nets regular, 7,026 held
+     - the router stopped in its third iteration with DRT-1231 (no access
+       point on ``SI`` of ``framer[0].framer.rmmi_tx_data[15]``); with the
+       clock and non-default-rule nets held as well and that net's wire
+       cleared, it stalled at 801 violations, most of them end-of-line
+       keep-out between untouched nets, the source's own class above
+   * - keep-out box over each marker, from the state after those two rounds
+     - the routed nets of the markers from guides, with an obstruction over
+       each marker that the wire must clear by its spacing (on M2, where the
+       wire ends at a pin's access point, the held net freed instead)
+     - 162 became 94, every one on a net routed in that round
+   * - corner guard, from that state
+     - the same nets, with an obstruction just beyond every held line end on
+       M2 and M3 along their guides (268,039 boxes for 102 nets)
+     - the router stalled at about 1,500 violations; stopped
+   * - mend in place, from the keep-out result
+     - the nets of every violation between a routed net and another as
+       regular nets, each with its wire kept
+     - 94, then 13, then 5; the router mended each violation where it was
+
+The last is the pass now (``flow/eco_route_free.py``). The nets of every
+violation that the check finds between a routed net and another net are
+regular in the next round with their wire, and every other net is held; the
+router sees the rule between two regular nets, rips up only what breaks it
+and keeps the rest of their wire. Since the global router skips a net with
+wire, kept wire is detached while the guides are made. The nets of a
+violation found again at the same place are routed again from guides.
+Violations between held nets alone and those of one net with itself (the
+source's own class above) are left.
+
+.. list-table:: Rounds of ``make eco-framing``
    :header-rows: 1
 
    * - Round
      - Nets routed
-     - Router's count
-     - Router's check of the whole result
-   * - 1 (26 nets freed by shorts)
-     - 1,553
-     - 0
-     - 678, of which 210 beside a routed net (180 held nets named)
+     - Router
+     - Check: beside a routed net / all
+   * - 1
+     - 1,527 touched, then 18 held nets freed by its first pass's shorts
+     - 21 shorts on M2 after pass 1; 0 after pass 2
+     - 181 / 649
    * - 2
-     - 1,733
+     - 315 nets of those 181 violations, wire kept
+     - 65 after its first iteration, 0 after its sixth
+     - 18 / 485 (3 found again)
+   * - 3
+     - 28 with wire kept, 6 freed from guides
      - 0
-     - 647, of which 197 beside a routed net (147 held nets named)
-
-The remaining 468 and 450 lie between held nets alone, the source's own 478
-less those that the routed nets replaced. The count beside routed nets fell
-from 210 to 197 only, because each freed net, routed again, comes close to
-held nets of its own. A third round (1,880 nets) was stopped in its second
-iteration, at 364 violations, to try the variant below.
-
-A variant kept every routed net with wire in the ECO's region (tiles of 1 um
-under the touched nets' global routes, widened by one tile) regular, wire and
-all, and held only the rest. The hold cells lie all over the die, so the
-region covered 9,846 tiles, 33,649 nets stayed regular and 7,026 were held.
-The router went from 1,768 violations to 410 and then stopped in its third
-iteration, as the stage's routed pass did on this database before::
-
-   [ERROR DRT-1231] Pin framer\[0\].framer.rmmi_tx_data\[15\]$_SDFFE_PN0P_/SI does not have access point
-
-It was not kept. A last trial, run from a scratch copy of the script and not
-committed, cut the region to the cells on touched nets (7,915 tiles), held
-every clock net and every net with a non-default rule, kept 30,361 nets
-regular and cleared the wire of a net that stopped the router with DRT-1231.
-The two pins of the earlier job stopped it again (``rmmi_tx_data[15]`` of
-framer 0 and ``rx_beat_data[21]`` of the descrambler); the retry then went
-from 2,291 violations to 801 in twelve iterations and stayed there:
-
-.. list-table:: Last trial, 801 violations left
-   :header-rows: 1
-
-   * - Violations
-     - Between
-   * - 402, 114 and 30 end-of-line keep-out on M3, M3 and M4
-     - untouched nets alone (114 with a clock net)
-   * - 98 and 28 end-of-line spacing on M3
-     - untouched nets alone (28 with a clock net)
-   * - 52 shorts and 33 end-of-line keep-out on M2
-     - a touched net and another
-
-So a router that may rip up untouched nets stalls on the end-of-line rules
-that its own fresh check already counts on release 1.0's database (the 478
-above) and that the sign-off's routing check does not find. That, not the new
-cells, is what stops a regular pass on this database, and it is why the
-untouched wires are held. The held-wire pass does not converge yet either,
-because new wire comes too close to held wire, and release 1.1 is not signed
-off. What is left to try: give the router the corner and end-of-line rules
-against held wire in another way (routing blockages drawn around held wire to
-the rules' reach, for example), or settle why its fresh check counts the 478
-that its routing session and the sign-off do not.
+     - 7 / 474 (1 found again)
+   * - 4
+     - 11 with wire kept, 2 freed from guides
+     - 0
+     - 7 / 468
+   * - 5
+     - 9 with wire kept
+     - 0
+     - 1 / 462
+   * - 6
+     - 2 with wire kept
+     - 0
+     - 0 / 461
 
 Sign-off of the first result
 ----------------------------
@@ -219,14 +250,112 @@ others: M2.S.6 46, M3.S.6 94 (corner-to-corner spacing) and M4.S.2 2. They
 are the corner and end-of-line misses of the new wire above, where release
 1.0's GDS has none (record drc_full).
 
+Sign-off of release 1.1
+-----------------------
+
+``make -j4 eco-framing`` built the result in one piece from the cones on:
+source nets and cones, the patch session, the six rounds above, extraction,
+GDS and the timing of both modes at every corner before and after. (It
+reran from the cones because the number of rounds allowed, which its stamps
+record, had gone from six to ten; an earlier run of the same scripts, resumed
+by hand after its second round, had ended in the same sixth round with the
+same counts.) Then
+``signoff run signoff/galliwasp_framing.toml -j 8 --record`` ended
+``SIGNOFF PASS galliwasp-framing: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1 (this run)
+     - Release 1.0 (record release_1_0)
+   * - setup, worst over modes and corners
+     - +22.3 ps (func, slow corner, ``up_rxd_tready`` to upstream_rx)
+     - +23.1 ps
+   * - hold, worst over modes and corners
+     - +13.6 ps (fast corner, into the write data of transmit_queue[1]'s
+       register file)
+     - +1.9 ps
+   * - routing
+     - 0 opens, 0 shorts, 0 rule violations
+     - the same
+   * - DRC draw (36 of 176 windows)
+     - 0 markers judged; 26,222 in the 17 rules that stock blocks break
+     - 0 judged
+   * - LVS, equivalence, gate-level simulation
+     - pass; equiv proves the patched database against the new synthesis
+     - pass
+   * - frozen
+     - 715 added, 78 removed (listed), 0 moved, 0 resized, 1,722 nets
+       rerouted; ports, pins, pin order, outline, clock tree and placement
+       kept
+     - (the start)
+   * - bench, coverage, mutants
+     - 12 of 12; 97.3% of lines, 96.4% of branches; 27 of 30 and 19 of 20
+       (survivors 15, 23, 29 and 104)
+     - 12 of 12; 96.5%, 95.7%; 27 of 30, 19 of 20
+   * - IR drop and power (estimates)
+     - 1.51% VDD, 1.21% VSS; 103.3 mW
+     - 1.51%, 1.21%; 103.2 mW
+
+The stage's own timing of each corner (``flow/eco_time.tcl``, on the ECO's
+extraction) read the same hold at the fast corner, +13.6 ps in ``func``,
+with one endpoint under the stage's 15 ps target, where release 1.0 had 149.
+The repair ran to a 16 ps margin before routing; the routed wire took the
+rest. The goal of the frozen check on rerouted nets (2,200) holds with 1,722.
+
+The own checks on release 1.1's database, each run by its make target in
+this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift`` on the ECO's netlist
+     - SCAN PASS: 13 chains, 8,044 flops, 865 shifts (no flop was added, so
+       the chains are release 1.0's)
+   * - ``make four-state-framing`` on the patched RTL
+     - FOURSTATE PASS
+   * - ``make clock-plan`` (slow corner, ECO's extraction)
+     - CLOCK PLAN PASS: core_clk 300.6 ps and 42.8 ps, tx_wclk 198.2 ps and
+       21.6 ps, rx_wclk at most 156.0 ps and 11.8 ps, gated share 86.3%;
+       smallest enable slack +205.9 ps setup (TX gate; 264.0 in release 1.0,
+       whose enable now follows the new framing classes) and +295.8 ps hold
+   * - ``make cell-report``
+     - 44,502 cells final, utilization 59.6% (59.2% in release 1.0), SLVT
+       10.7%
+   * - ``make equiv``
+     - EQUIV PROVED for the three survivors 104 (sram_128x64), 15 (striper,
+       in scrambler_striper) and 23 (lane_rx, in lane_receive), run on
+       ``rtl/``; the patch changes only link_rx, deskew and register_port, so
+       these modules are the same in release 1.1; ``equiv-ports`` and the
+       self-test passed
+
+Release bars
+------------
+
+``signoff run signoff/galliwasp_framing.toml -j 8 --release`` on the same
+database, after the recorded run, ended
+``SIGNOFF PASS galliwasp-framing: 30 passed; not applicable: antenna, rebuilt, levels, faults``:
+the release bars held, and the record check compared its 17 figures with the
+rows that the recorded run had written to runs/signoff.csv.
+
+Whole-die DRC
+-------------
+
+``make drc`` on release 1.1's GDS counted 122,300 markers, every one in a
+rule that the sign-off names as broken by stock blocks too, and none in any
+other rule; the first routed result had 142 in M2.S.6, M3.S.6 and M4.S.2
+(record drc_full, section Result on the release 1.1 GDS).
+
 Not run
 -------
 
-No routed release 1.1 database has passed the sign-off, so the clock plan,
-the cell report, the release bars, the views and the clean-checkout run of
-``make signoff`` have not been run on release 1.1. Two own checks ran on the
-way: ``make four-state-framing`` passed on the patched RTL, and the scan shift
-passed on the ECO's netlist after the first freeing round (13 chains, 8,044
-flops, 865 shifts; no flop was added, so the chains are release 1.0's). The rounds above were run
-by hand, step by step, with the pass's scripts; ``make eco-framing`` now
-chains them, but has not yet been run in one piece.
+``make signoff`` from a clean checkout with an empty build folder has not run
+through both releases: this build held release 1.0's database (rebuilt from
+5faeb19 and signed off again at the start of this work), and release 1.1 was
+made on it by one ``make eco-framing``. The intermediate results above the
+final rounds (the freeing rounds, the keep-out and corner-guard trials and
+the first mend-in-place rounds) were run by hand with the pass's scripts of
+the time, in a variant that was then set aside.

@@ -169,3 +169,11 @@ routing.
      - routing 155 (corner and end-of-line beside new wire)
      - 43 beyond the stock rules in the sign-off's draw; 142 with the deck over the whole die
      - 6,408 um2 of cells, 715 added and 78 removed
+   * - eco_framing (release 1.1)
+     - release 1.1 ECO by ``make eco-framing`` (cones on, six route rounds mended in place) on release 1.0's signed database: SIGNOFF PASS galliwasp-framing, 29 passed, and every own check
+     - +22.3 (sign-off, slow corner)
+     - 0
+     - +13.6 (sign-off, fast corner)
+     - routing 0 (the router's check: 0 beside routed nets after round 6)
+     - 0 judged in the sign-off's draw; 122,300 with the deck over the whole die, all in rules that stock blocks break
+     - 6,408 um2 of cells, 715 added and 78 removed, 1,722 nets rerouted
