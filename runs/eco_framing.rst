@@ -298,9 +298,45 @@ same counts.) Then
      - 1.51% VDD, 1.21% VSS; 103.3 mW
      - 1.51%, 1.21%; 103.2 mW
 
-The stage's own timing of each corner (``flow/eco_time.tcl``, on the ECO's
-extraction) read the same hold at the fast corner, +13.6 ps in ``func``,
-with one endpoint under the stage's 15 ps target, where release 1.0 had 149.
+The stage's own timing of each corner and mode (``flow/eco_time.tcl``, one
+corner a session, on each database's own extraction), before and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Setup before, after (ps)
+     - Hold before, after (ps)
+     - Endpoints under 15 ps of hold, before, after
+   * - slow, func
+     - +23.11, +22.33
+     - +9.38, +22.26
+     - 2, 0
+   * - slow, shift
+     - +193.39, +166.86
+     - +38.93, +42.41
+     - 0, 0
+   * - typical, func
+     - +202.45, +202.17
+     - +7.97, +18.88
+     - 3, 0
+   * - typical, shift
+     - +293.99, +275.42
+     - +22.27, +25.18
+     - 0, 0
+   * - fast, func
+     - +277.32, +279.05
+     - +1.91, +13.61
+     - 149, 1
+   * - fast, shift
+     - +347.46, +334.99
+     - +12.26, +15.28
+     - 33, 0
+
+No setup or hold endpoint fails, and no slew or capacitance limit is broken,
+at any corner before or after. The fast corner's hold, +13.6 ps in ``func``,
+is the sign-off's figure too, with one endpoint under the stage's 15 ps
+target where release 1.0 had 149.
 The repair ran to a 16 ps margin before routing; the routed wire took the
 rest. The goal of the frozen check on rerouted nets (2,200) holds with 1,722.
 
