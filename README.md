@@ -59,9 +59,10 @@ round, which ended clean in six rounds. `signoff run` on that database ended
 with no cell moved or resized and 1,722 nets rerouted, every own check
 passed on it, and `signoff run --release` on the same database ended
 `SIGNOFF PASS galliwasp-framing: 30 passed; not applicable: antenna, rebuilt, levels, faults`
-([eco_framing](runs/eco_framing.rst)). Its hand-off views are
-built by `make views` from that database
-([doc/integration.rst](doc/integration.rst)).
+([eco_framing](runs/eco_framing.rst)). Its hand-off views were
+built by `make views` from that database, and `make views-check
+views-selftest` passed on them
+([doc/integration.rst](doc/integration.rst), section Release 1.1 views).
 Not yet done for release 1.1: a `make signoff` from a clean checkout with an
 empty build folder (the database was built in this build folder, from the
 cones on, by one `make eco-framing`).
