@@ -357,7 +357,7 @@ this build:
      - CLOCK PLAN PASS: core_clk 300.6 ps and 42.8 ps, tx_wclk 198.2 ps and
        21.6 ps, rx_wclk at most 156.0 ps and 11.8 ps, gated share 86.3%;
        smallest enable slack +205.9 ps setup (TX gate; 264.0 in release 1.0,
-       whose enable now follows the new framing classes) and +295.8 ps hold
+       a drop whose path was not traced) and +295.8 ps hold
    * - ``make cell-report``
      - 44,502 cells final, utilization 59.6% (59.2% in release 1.0), SLVT
        10.7%
