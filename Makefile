@@ -18,7 +18,6 @@ bench:
 
 include flow/flow.mk
 include flow/eco.mk
-include flow/eco_framing.mk
 # the variant that signoff/galliwasp.toml reads (SIGNED_VARIANT, flow/flow.mk), made by the ECO stage
 # from the base variant
 .PHONY: eco-signed
@@ -43,32 +42,17 @@ ci: model-check bench place
 	$(MAKE) --no-print-directory cell-report cell-report-selftest CELL_REPORT_DBS="$(FLOORPLAN_ODB) $(PLACED_ODB)"
 	$(MAKE) --no-print-directory drc-selftest
 
-# the whole run and the project's own checks, on release 1.0's signed database and then on release 1.1's;
-# each runs even when another fails. Release 1.0's sign-off takes the ECO stage's result, the routed base
-# database with its last hold repair (make eco, flow/eco.mk). Release 1.1 is the framing change of eco/,
-# made on that database by make eco-framing (flow/eco_framing.mk).
-FRAMING_CONFIG := signoff/galliwasp_framing.toml
+# the whole run and the project's own checks on the signed database; each runs even when another fails
 signoff: eco-signed
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/galliwasp || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(SIGNED_RESULTS) || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory clock-plan CLOCK_PLAN_DB=$(SIGNED_RESULTS)/6_final.odb \
-	  CLOCK_PLAN_SPEF=$(SIGNED_RESULTS)/6_final_SS.spef CLOCK_PLAN_REPORT=build/reports/release_1_0/clock_plan.rpt || status=1; \
+	  CLOCK_PLAN_SPEF=$(SIGNED_RESULTS)/6_final_SS.spef CLOCK_PLAN_REPORT=build/reports/signed/clock_plan.rpt || status=1; \
 	$(MAKE) --no-print-directory cell-report CELL_REPORT_DBS="$(FLOORPLAN_ODB) $(SIGNED_RESULTS)/6_final.odb" \
-	  CELL_REPORT_FILE=build/reports/release_1_0/cells.txt || status=1; \
+	  CELL_REPORT_FILE=build/reports/signed/cells.txt || status=1; \
 	$(MAKE) --no-print-directory equiv equiv-ports equiv-selftest || status=1; \
-	if $(MAKE) --no-print-directory eco-framing; then \
-	  signoff run $(FRAMING_CONFIG) -j 8 --record --out build/signoff/galliwasp-framing || status=1; \
-	  $(MAKE) --no-print-directory scan-shift SCAN_RESULTS=$(FRAMING_RESULTS) || status=1; \
-	  $(MAKE) --no-print-directory four-state-framing || status=1; \
-	  $(MAKE) --no-print-directory clock-plan CLOCK_PLAN_DB=$(FRAMING_RESULTS)/6_final.odb \
-	    CLOCK_PLAN_SPEF=$(FRAMING_RESULTS)/6_final_SS.spef CLOCK_PLAN_REPORT=build/reports/release_1_1/clock_plan.rpt || status=1; \
-	  $(MAKE) --no-print-directory cell-report CELL_REPORT_DBS="$(FLOORPLAN_ODB) $(FRAMING_RESULTS)/6_final.odb" \
-	    CELL_REPORT_FILE=build/reports/release_1_1/cells.txt || status=1; \
-	else \
-	  echo "release 1.1: make eco-framing failed, so its sign-off and own checks did not run"; status=1; \
-	fi; \
 	exit $$status
 
 clean:

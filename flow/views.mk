@@ -1,8 +1,6 @@
-# the hand-off views of the current release, 1.1: the framing ECO's signed database (make eco-framing) and
-# its sign-off's extraction. Release 1.0's views: VIEWS_SOURCE=$(SIGNED_RESULTS)
-# VIEWS_SPEF_DIR=build/signoff/galliwasp/parasitics
-VIEWS_SOURCE ?= $(FRAMING_RESULTS)
-VIEWS_SPEF_DIR ?= build/signoff/galliwasp-framing/parasitics
+# the hand-off views of the signed database and its sign-off's extraction
+VIEWS_SOURCE ?= $(SIGNED_RESULTS)
+VIEWS_SPEF_DIR ?= build/signoff/galliwasp/parasitics
 VIEWS_DIR := build/views
 VIEWS_WORK := build/views_work
 VIEWS_THREADS := 1

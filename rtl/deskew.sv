@@ -63,7 +63,7 @@ module deskew #(
   logic [3:0]           repair_flip;
   logic                 repair_start;
   logic                 mark_next;
-  logic                 mark_set;
+  logic [3:0]           mark_lanes;
   logic [3:0]           discard_lanes;
   logic                 high_pending;
   logic [31:0]          fill_bytes;
@@ -190,7 +190,6 @@ module deskew #(
         repair_flip <= ~lane_valid & {4{|tagged_heads}};
         repair_start <= |tagged_heads;
       end else begin
-        repair_take <= 4'b0000;
         repair_fill <= 4'b0000;
         repair_flip <= 4'b0000;
         repair_start <= 1'b0;
@@ -201,9 +200,11 @@ module deskew #(
   assign repair_apply = repair_pending && !(|lane_flushing);
   assign repair_emit = repair_apply && |repair_fill;
 
-  // every symbol of the set read at a realignment carries the error flag,
-  // which after a dropped word is the next set taken
-  assign mark_set = |repair_fill || mark_next;
+  // Only the repaired lane's symbols of the set read at a realignment carry
+  // the error flag, so that a framing set in it keeps three clean symbols.
+  // After a dropped word that set is the next one taken, and repair_take
+  // still names the lane.
+  assign mark_lanes = repair_fill | (repair_take & {4{mark_next}});
 
   // before alignment untagged heads are dropped, and tagged heads too once
   // the wait for the other lanes has run out
@@ -285,10 +286,10 @@ module deskew #(
     if (!high_pending && (all_valid || repair_pending)) begin
       beat_data <= low_data & ~fill_bytes;
       beat_k <= low_k & ~repair_fill;
-      beat_err <= low_err | {4{mark_set}};
+      beat_err <= low_err | mark_lanes;
       held_data <= high_data & ~fill_bytes;
       held_k <= high_k & ~repair_fill;
-      held_err <= high_err | {4{mark_set}};
+      held_err <= high_err | mark_lanes;
     end else if (high_pending) begin
       beat_data <= held_data;
       beat_k <= held_k;

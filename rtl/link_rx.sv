@@ -208,6 +208,18 @@ module link_rx (
     return result;
   endfunction
 
+  // A set is taken with one symbol out of place, so that a single line error
+  // does not lose a packet or a link command. The five sets differ in three
+  // places, so no beat is within one symbol of two of them.
+  function automatic logic framing_set(input logic [31:0] data, input logic [3:0] k, input logic [3:0] err,
+                                       input logic [31:0] set);
+    logic [3:0] in_place;
+    for (int symbol = 0; symbol < 4; symbol++) begin
+      in_place[symbol] = k[symbol] & ~err[symbol] & (data[8*symbol +: 8] == set[8*symbol +: 8]);
+    end
+    return (in_place[0] & in_place[1] & (in_place[2] | in_place[3])) | ((in_place[0] | in_place[1]) & in_place[2] & in_place[3]);
+  endfunction
+
   // true when bits [15:11] hold the CRC-5 of bits [10:0]
   function automatic logic crc5_good(input logic [15:0] word);
     logic [4:0] crc;
@@ -229,9 +241,7 @@ module link_rx (
   logic        beat_is_edb;
   logic        beat_is_com;
   logic [2:0]  error_count;
-  logic        framing_k;
 
-  assign framing_k = rx_beat_k == 4'hF;
   assign error_count = {2'b00, rx_beat_err[0]} + {2'b00, rx_beat_err[1]} + {2'b00, rx_beat_err[2]} + {2'b00, rx_beat_err[3]};
 
   always_ff @(posedge clk) begin
@@ -249,11 +259,11 @@ module link_rx (
       beat_data <= rx_beat_data;
       beat_start <= rx_beat_start;
       beat_any_k <= |rx_beat_k;
-      beat_is_shp <= framing_k & (rx_beat_data == SHP_BEAT);
-      beat_is_sdp <= framing_k & (rx_beat_data == SDP_BEAT);
-      beat_is_slc <= framing_k & (rx_beat_data == SLC_BEAT);
-      beat_is_end <= framing_k & (rx_beat_data == END_BEAT);
-      beat_is_edb <= framing_k & (rx_beat_data == EDB_BEAT);
+      beat_is_shp <= framing_set(rx_beat_data, rx_beat_k, rx_beat_err, SHP_BEAT);
+      beat_is_sdp <= framing_set(rx_beat_data, rx_beat_k, rx_beat_err, SDP_BEAT);
+      beat_is_slc <= framing_set(rx_beat_data, rx_beat_k, rx_beat_err, SLC_BEAT);
+      beat_is_end <= framing_set(rx_beat_data, rx_beat_k, rx_beat_err, END_BEAT);
+      beat_is_edb <= framing_set(rx_beat_data, rx_beat_k, rx_beat_err, EDB_BEAT);
       beat_is_com <= (rx_beat_k == 4'b0001) & (rx_beat_data[7:0] == COM)
                      & ((rx_beat_data[15:8] == TS1_ID) | (rx_beat_data[15:8] == TS2_ID))
                      & (rx_beat_data[31:24] == rx_beat_data[15:8]);

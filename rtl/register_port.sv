@@ -45,7 +45,7 @@ module register_port (
   input  logic        count_sequence
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h55C1_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h55C1_0002;
 
   localparam logic [5:0] ID_WORD = 6'h00;
   localparam logic [5:0] CONTROL_WORD = 6'h01;

@@ -1,19 +1,6 @@
 name,figure,value
 galliwasp,bench_ack_ns,31.5
 galliwasp,bench_packet_cycles,459.89
-galliwasp,cell_area_um2,6344.82
-galliwasp,core_area_um2,16239.3
-galliwasp,die_area_um2,16846.9
-galliwasp,excepted_endpoints,3514
-galliwasp,exceptions,24
-galliwasp,hold_slack_ns,0.001909
-galliwasp,max_delays_ns,1
-galliwasp,period_ns,1
-galliwasp,power_mw,103.218
-galliwasp,setup_slack_ns,0.023107
-galliwasp,synth_cells,38843
-galliwasp,timed_endpoints,34672
-galliwasp,wire_length_um,235605
 galliwasp-framing,bench_ack_ns,31.5
 galliwasp-framing,bench_packet_cycles,459.89
 galliwasp-framing,cell_area_um2,6407.57

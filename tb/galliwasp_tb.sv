@@ -923,6 +923,7 @@ module galliwasp_tb;
   task automatic run_crc_errors();
     ssic_packet packet;
     int lbad;
+    int sent;
     bring_up();
     partner.allow_lbad = 1;
 
@@ -989,6 +990,36 @@ module galliwasp_tb;
       fail($sformatf("%0d LRTY received after an LBAD, expected 1", partner.lrty_received));
     end
     counters_expected[C_LRTY] += 1;
+
+    // the two headers behind the bad one reach the block before the LRTY, so both are ignored and the bad one is
+    // counted without an answer
+    step = "headers with one symbol out of place during the wait for LRTY";
+    lbad = partner.lbad_received;
+    sent = partner.headers_sent;
+    packet = queue_rx(0, 0);
+    packet.bad_crc16 = 1;
+    packet = queue_rx(0, 0);
+    packet.shp_fault = single_fault(5);
+    packet = queue_rx(0, 0);
+    packet.shp_fault = single_fault(6);
+    packet.bad_crc5 = 1;
+    for (int wait_cycles = 0; partner.lbad_received == lbad; wait_cycles++) begin
+      if (wait_cycles > 2000) begin
+        fail("no LBAD for a bad CRC-16");
+      end
+      cycles(1);
+    end
+    if (partner.headers_sent - sent != 3) begin
+      fail($sformatf("%0d of 3 headers sent before the LBAD arrived", partner.headers_sent - sent));
+    end
+    drain(20us);
+    if (partner.lbad_received != lbad + 1) begin
+      fail($sformatf("%0d LBAD received for two bad headers during one wait for LRTY, expected 1",
+                     partner.lbad_received - lbad));
+    end
+    counters_expected[C_HEADER_CRC] += 2;
+    counters_expected[C_LBAD] += 1;
+    check_counters();
 
     if (partner.recoveries != 1) begin
       fail($sformatf("%0d Recovery entries, expected none after bring-up", partner.recoveries - 1));
@@ -1303,12 +1334,12 @@ module galliwasp_tb;
     #(drive_offset);
     core_rst_n = 1'b1;
     reg_access_at(1, 0, ID, '0, value);
-    if (value !== 32'h55C1_0001) begin
+    if (value !== 32'h55C1_0002) begin
       fail($sformatf("ID reads %08h in the first access after reset", value));
     end
 
     step = "reset values";
-    reg_expect(ID, 32'h55C1_0001, '1);
+    reg_expect(ID, 32'h55C1_0002, '1);
     reg_expect(CONTROL, 32'h0000_000F, 32'h0000_000F);
     reg_expect(COMMAND, 32'h0, '1);
     reg_read(STATUS, value);
@@ -1326,7 +1357,7 @@ module galliwasp_tb;
     reg_expect(8'h3C, 32'h0, '1);
     reg_expect(8'h60, 32'h0, '1);
     reg_expect(8'hFC, 32'h0, '1);
-    reg_expect(8'h01, 32'h55C1_0001, '1);
+    reg_expect(8'h01, 32'h55C1_0002, '1);
     reg_expect(8'h12, 32'd10000, '1);
 
     step = "link up with the partner";
@@ -1336,7 +1367,7 @@ module galliwasp_tb;
 
     step = "access types";
     reg_write_value(ID, 32'hFFFF_FFFF);
-    reg_expect(ID, 32'h55C1_0001, '1);
+    reg_expect(ID, 32'h55C1_0002, '1);
     reg_write_value(STATUS, 32'hFFFF_FFFF);
     reg_expect(STATUS, 32'h0000_0002, 32'h0000_000F);
     reg_write_value(COMMAND, 32'h0000_0000);
@@ -1381,7 +1412,7 @@ module galliwasp_tb;
     do begin
       @(negedge core_clk);
     end while (!reg_ack);
-    if (value !== 32'h55C1_0001 || reg_rdata[3:0] !== 4'hF) begin
+    if (value !== 32'h55C1_0002 || reg_rdata[3:0] !== 4'hF) begin
       fail($sformatf("back-to-back reads gave %08h and %08h", value, reg_rdata));
     end
     reg_last_rdata = reg_rdata;
@@ -1395,7 +1426,7 @@ module galliwasp_tb;
     step = "register access during traffic";
     queue_both(16, 60, 0, 1024);
     for (int round = 0; round < 6; round++) begin
-      reg_expect(ID, 32'h55C1_0001, '1);
+      reg_expect(ID, 32'h55C1_0002, '1);
       reg_write_value(HIBERNATE_TICKS, 32'(round * 77 + 5));
       reg_expect(HIBERNATE_TICKS, 32'(round * 77 + 5), '1);
       reg_expect(STATUS, 32'h0000_0002, 32'h0000_000F);
@@ -1502,7 +1533,7 @@ module galliwasp_tb;
     core_release_edge = core_edges;
     txd_ready_edge = -1;
     reg_access_at(1, 0, ID, '0, value);
-    if (value !== 32'h55C1_0001) begin
+    if (value !== 32'h55C1_0002) begin
       fail($sformatf("ID reads %08h in the first access after core reset", value));
     end
   endtask
@@ -2215,10 +2246,14 @@ module galliwasp_tb;
     exchange(3);
     counters_expected[C_RECOVERY] += 1;
     check_idle_status();
+
+    framing_cases();
+    check_idle_status();
     finish();
   endtask
 
-  // the set read at a realignment is flagged, 8 symbols, and only a header whose content the slip damaged is retried
+  // the repaired lane's two symbols of the set read at a realignment are flagged, and only a header whose content
+  // the slip damaged is retried
   task automatic check_slip(input string kind, input int recoveries, input int lbads, input int expected_lbads);
     string state;
     if (lbads != expected_lbads || recoveries != 0) begin
@@ -2228,8 +2263,270 @@ module galliwasp_tb;
     end
     counters_expected[C_HEADER_CRC] += expected_lbads;
     counters_expected[C_LBAD] += expected_lbads;
-    counters_expected[C_LANE] += 8;
+    counters_expected[C_LANE] += 2;
     check_counters();
+  endtask
+
+  // set faults, counted as the partner is asked for them
+  int symbol_faults = 0;
+
+  function automatic int framing_fault(input int faults);
+    symbol_faults += places_out(faults);
+    counters_expected[C_LANE] += error_flags(faults);
+    return faults;
+  endfunction
+
+  // case i puts place i / 3 out of place, with a wrong code, the K flag clear or the error flag set as i % 3
+  function automatic int single_fault(input int index);
+    return framing_fault(set_fault(index / 3, index % 3 + SYMBOL_WRONG_CODE));
+  endfunction
+
+  // the six cases put each pair of places out of place, and each place in each way once
+  function automatic int double_fault(input int index);
+    int first_place[6] = '{0, 0, 0, 1, 1, 2};
+    int first_way[6] = '{1, 2, 3, 3, 1, 2};
+    int second_place[6] = '{1, 2, 3, 2, 3, 3};
+    int second_way[6] = '{2, 3, 1, 1, 2, 3};
+    return framing_fault(set_fault(first_place[index], first_way[index])
+                         | set_fault(second_place[index], second_way[index]));
+  endfunction
+
+  int framing_lbads;
+  int framing_bad_payloads;
+  int framing_recoveries;
+
+  task automatic check_framing();
+    if (partner.symbol_faults_sent != symbol_faults || partner.lcmd_framing.size() != 0) begin
+      fail($sformatf("%0d set faults sent, expected %0d, and %0d link command faults left", partner.symbol_faults_sent,
+                     symbol_faults, partner.lcmd_framing.size()));
+    end
+    if (partner.lbad_received != framing_lbads || rx_bad_payloads != framing_bad_payloads
+        || partner.recoveries != framing_recoveries) begin
+      fail($sformatf("%0d LBAD, %0d payloads with up_rxd_tuser and %0d Recovery entries, expected %0d, %0d and %0d",
+                     partner.lbad_received, rx_bad_payloads, partner.recoveries, framing_lbads, framing_bad_payloads,
+                     framing_recoveries));
+    end
+    check_counters();
+  endtask
+
+  // payload lengths that put the END set in either beat of its set
+  int framing_lengths[12] = '{0, 4, 5, 13, 64, 99, 100, 255, 256, 517, 1020, 1024};
+
+  task automatic framing_cases();
+    ssic_packet packet;
+    int accepted;
+    partner.allow_recovery = 0;
+    framing_lbads = partner.lbad_received;
+    framing_bad_payloads = rx_bad_payloads;
+    framing_recoveries = partner.recoveries;
+
+    step = "header start sets with one symbol out of place";
+    for (int i = 0; i < 12; i++) begin
+      packet = queue_rx(i % 2, framing_lengths[i]);
+      packet.shp_fault = single_fault(i);
+    end
+    drain(20us);
+    check_framing();
+
+    step = "payload start sets with one symbol out of place";
+    for (int i = 0; i < 12; i++) begin
+      packet = queue_rx(1, framing_lengths[i]);
+      packet.sdp_fault = single_fault(i);
+    end
+    drain(20us);
+    check_framing();
+
+    step = "payload end sets with one symbol out of place";
+    for (int i = 0; i < 12; i++) begin
+      packet = queue_rx(1, framing_lengths[11 - i]);
+      packet.end_fault = single_fault(i);
+    end
+    drain(20us);
+    check_framing();
+
+    step = "payload abort sets with one symbol out of place";
+    for (int i = 0; i < 12; i++) begin
+      packet = queue_rx(1, framing_lengths[i]);
+      packet.abort = 1;
+      packet.end_fault = single_fault(i);
+    end
+    drain(20us);
+    framing_bad_payloads += 12;
+    counters_expected[C_PAYLOAD_CRC] += 12;
+    check_framing();
+
+    // each header from the block is answered by LGOOD and then LCRD, so the faults alternate between the two
+    step = "link command start sets with one symbol out of place";
+    for (int i = 0; i < 12; i++) begin
+      partner.fault_lcmd(i % 2 ? LC_LCRD : LC_LGOOD, single_fault(i));
+    end
+    for (int i = 0; i < 6; i++) begin
+      void'(queue_tx(0, 0));
+    end
+    drain(20us);
+    check_framing();
+    check_idle_status();
+
+    step = "header start sets with one symbol out of place and a bad CRC";
+    for (int i = 0; i < 4; i++) begin
+      packet = queue_rx(i % 2, 40);
+      packet.shp_fault = single_fault(3 * i + i % 3);
+      packet.bad_crc16 = i < 2;
+      packet.bad_crc5 = i >= 2;
+      drain(20us);
+      framing_lbads++;
+      counters_expected[C_HEADER_CRC] += 1;
+      counters_expected[C_LBAD] += 1;
+      check_framing();
+    end
+
+    step = "header start sets with one symbol out of place and a K symbol in the header";
+    for (int i = 0; i < 2; i++) begin
+      packet = queue_rx(i, 40);
+      packet.shp_fault = single_fault(7 + 2 * i);
+      packet.header_k_symbol_at = 5 + 9 * i;
+      drain(20us);
+      framing_lbads++;
+      counters_expected[C_HEADER_CRC] += 1;
+      counters_expected[C_LBAD] += 1;
+      check_framing();
+    end
+
+    step = "payload sets with one symbol out of place and a bad CRC-32";
+    for (int i = 0; i < 12; i++) begin
+      packet = queue_rx(1, framing_lengths[i]);
+      packet.bad_crc32 = 1;
+      packet.abort = i % 3 == 2;
+      if (i % 3 == 0) begin
+        packet.sdp_fault = single_fault(3 * (i / 3) + (i / 3 + i % 3) % 3);
+      end else begin
+        packet.end_fault = single_fault(3 * (i / 3) + (i / 3 + i % 3) % 3);
+      end
+    end
+    drain(20us);
+    framing_bad_payloads += 12;
+    counters_expected[C_PAYLOAD_CRC] += 12;
+    check_framing();
+
+    step = "link command start sets with one symbol out of place and both copies bad";
+    for (int i = 0; i < 4; i++) begin
+      partner.fault_lcmd(LC_LDN, single_fault(3 * i + i % 3));
+      partner.send_lcmd(lcmd_value(LC_LDN, 4'd0), 2);
+    end
+    drain(20us);
+    counters_expected[C_LCMD_CRC] += 4;
+    check_framing();
+
+    step = "a command word beat with a K symbol";
+    partner.send_lcmd(lcmd_value(LC_LDN, 4'd0), 3);
+    partner.fault_lcmd(LC_LUP, single_fault(10));
+    partner.send_lcmd(lcmd_value(LC_LUP, 4'd0), 3);
+    drain(20us);
+    counters_expected[C_LCMD_CRC] += 2;
+    check_framing();
+
+    // the deskew drops the gained word and flags the repaired lane's symbols of the next set, so one framing
+    // symbol is out of place
+    step = "a gained word ahead of a header and ahead of an LGOOD";
+    partner.extra_word_ahead(2);
+    packet = queue_rx(1, 64);
+    drain(20us);
+    partner.extra_word_ahead(3, LC_LGOOD);
+    void'(queue_tx(0, 0));
+    void'(queue_tx(0, 0));
+    drain(20us);
+    counters_expected[C_LANE] += 4;
+    check_framing();
+
+    // the payload is delivered while its beats are still on the lanes, and the block's header is sent meanwhile,
+    // so that its LGOOD follows the END set
+    step = "a payload start set with two symbols out of place followed by an LGOOD";
+    packet = queue_rx(1, 1024);
+    packet.sdp_fault = double_fault(3);
+    wait (partner.frame_packet == packet);
+    wait (rx_bad_payloads > framing_bad_payloads);
+    if (partner.frame_packet != packet || !partner.frame_is_packet) begin
+      fail("the payload was not delivered before its END was sent");
+    end
+    accepted = partner.headers_accepted;
+    void'(queue_tx(0, 0));
+    wait (partner.headers_accepted > accepted);
+    if (partner.frame_packet != packet || !partner.frame_is_packet) begin
+      fail("the LGOOD was not queued while the payload was sent");
+    end
+    drain(20us);
+    framing_bad_payloads += 1;
+    counters_expected[C_PAYLOAD_CRC] += 1;
+    check_framing();
+
+    step = "a payload end set one beat late or early followed by a header";
+    for (int i = 0; i < 4; i++) begin
+      packet = queue_rx(1, framing_lengths[i + 4]);
+      packet.end_moved = i % 2 ? -1 : 1;
+      packet.end_fault = single_fault(5 * i % 12);
+      packet = queue_rx(0, 0);
+    end
+    drain(20us);
+    framing_bad_payloads += 4;
+    counters_expected[C_PAYLOAD_CRC] += 4;
+    check_framing();
+
+    step = "payload sets with two symbols out of place";
+    for (int i = 0; i < 6; i++) begin
+      packet = queue_rx(1, framing_lengths[2 * i]);
+      packet.sdp_fault = double_fault(i);
+      packet = queue_rx(1, framing_lengths[2 * i + 1]);
+      packet.end_fault = double_fault(i);
+    end
+    for (int i = 0; i < 2; i++) begin
+      packet = queue_rx(1, framing_lengths[i + 6]);
+      packet.abort = 1;
+      packet.end_fault = double_fault(5 * i);
+    end
+    drain(20us);
+    framing_bad_payloads += 14;
+    counters_expected[C_PAYLOAD_CRC] += 14;
+    check_framing();
+
+    step = "link command start sets with two symbols out of place and both copies bad";
+    for (int i = 0; i < 6; i++) begin
+      partner.fault_lcmd(LC_LDN, double_fault(i));
+      partner.send_lcmd(lcmd_value(LC_LDN, 4'd0), 2);
+    end
+    drain(20us);
+    check_framing();
+
+    // a lost header shows when the next one arrives with an unexpected sequence number
+    step = "header start sets with two symbols out of place";
+    partner.allow_recovery = 1;
+    for (int i = 0; i < 6; i++) begin
+      packet = queue_rx(i % 2, 300);
+      packet.shp_fault = double_fault(i);
+      void'(queue_rx(0, 0));
+      drain(20us);
+      framing_recoveries++;
+      counters_expected[C_RECOVERY] += 1;
+      counters_expected[C_SEQUENCE] += 1;
+      check_framing();
+    end
+
+    // a lost LGOOD shows when the next LGOOD arrives, and a lost LCRD when the next LCRD is out of letter order
+    step = "link command start sets with two symbols out of place";
+    partner.fault_lcmd(LC_LGOOD, double_fault(2));
+    void'(queue_tx(0, 0));
+    void'(queue_tx(0, 0));
+    drain(20us);
+    framing_recoveries++;
+    counters_expected[C_RECOVERY] += 1;
+    counters_expected[C_SEQUENCE] += 1;
+    check_framing();
+    partner.fault_lcmd(LC_LCRD, double_fault(4));
+    void'(queue_tx(0, 0));
+    void'(queue_tx(0, 0));
+    drain(20us);
+    framing_recoveries++;
+    counters_expected[C_RECOVERY] += 1;
+    check_framing();
   endtask
 
   // clock edges, to place a reset pulse that no flop samples

@@ -89,6 +89,7 @@ module ssic_partner
   int lcmd_run = 0;
   int lcmd_run_max = 0;
   bit [3:0] burst_starting = 4'b0000;
+  int symbol_faults_sent = 0;
 
   // scoreboard queues
   ssic_packet send_queue[$];
@@ -143,6 +144,13 @@ module ssic_partner
   } lcmd_entry_t;
   lcmd_entry_t lcmd_queue[$];
 
+  // set faults for the next link commands of each class and type, in order
+  typedef struct {
+    logic [3:0] class_type;
+    int faults;
+  } lcmd_framing_t;
+  lcmd_framing_t lcmd_framing[$];
+
   // receive link layer state
   logic [2:0] rx_expected = 3'd0;
   bit ignore_headers = 0;
@@ -183,9 +191,21 @@ module ssic_partner
   int extra_word_parity = -1;
   int frame_extra_lane = -1;
   int frame_extra_parity = -1;
+  int ahead_word_lane = -1;
+  int ahead_word_lcmd = -1;
+  int frame_lcmd_class = -1;
   int burst_words = 0;
   ssic_packet frame_packet;
   bit frame_is_packet = 0;
+
+  // symbols of the frame that reach the receiver out of place, in frame order
+  typedef struct {
+    int index;
+    int way;
+    logic [7:0] code;
+    logic [7:0] substitute;
+  } symbol_fault_t;
+  symbol_fault_t frame_faults[$];
 
   // word timeline of the transmit lanes
   localparam int RING = 128;
@@ -223,6 +243,7 @@ module ssic_partner
       mark_cut(frame_packet, frame_set);
     end
     frame.delete();
+    frame_faults.delete();
     frame_is_packet = 0;
     frame_mark_set = -1;
     frame_cut_set = -1;
@@ -391,18 +412,33 @@ module ssic_partner
 
   // frame building
 
-  function automatic void push_lcmd_frame(input logic [10:0] value, input int fault);
+  function automatic void fault_set(input logic [7:0] code, input int faults);
+    symbol_fault_t fault;
+    for (int place = 0; place < 4; place++) begin
+      fault.way = place_fault(faults, place);
+      if (fault.way != 0) begin
+        fault.index = frame.size() + place;
+        fault.code = place == 3 ? EPF : code;
+        fault.substitute = wrong_code(code, place);
+        frame_faults.push_back(fault);
+      end
+    end
+  endfunction
+
+  function automatic void push_lcmd_frame(input logic [10:0] value, input int fault, input int framing = 0);
     logic [15:0] word;
     logic [15:0] first;
     logic [15:0] second;
     word = protect11(value);
-    first = fault >= 1 ? word ^ 16'h0800 : word;
-    second = fault >= 2 ? word ^ 16'h1000 : word;
+    first = fault == 1 || fault == 2 ? word ^ 16'h0800 : word;
+    second = fault == 2 ? word ^ 16'h1000 : word;
+    fault_set(SLC, framing);
     frame.push_back(k_symbol(SLC));
     frame.push_back(k_symbol(SLC));
     frame.push_back(k_symbol(SLC));
     frame.push_back(k_symbol(EPF));
-    frame.push_back(d_symbol(first[7:0]));
+    // fault 3 leaves both copies good but puts a K symbol in the word beat
+    frame.push_back(fault == 3 ? k_symbol(EPF) : d_symbol(first[7:0]));
     frame.push_back(d_symbol(first[15:8]));
     frame.push_back(d_symbol(second[7:0]));
     frame.push_back(d_symbol(second[15:8]));
@@ -430,12 +466,15 @@ module ssic_partner
     if (first_time && packet.bad_crc5) begin
       record[124] = ~record[124];
     end
+    if (first_time) begin
+      fault_set(SHP, packet.shp_fault);
+    end
     frame.push_back(k_symbol(SHP));
     frame.push_back(k_symbol(SHP));
     frame.push_back(k_symbol(SHP));
     frame.push_back(k_symbol(EPF));
     for (int i = 0; i < 16; i++) begin
-      frame.push_back(d_symbol(record[8*i +: 8]));
+      frame.push_back(first_time && i == packet.header_k_symbol_at ? k_symbol(EPF) : d_symbol(record[8*i +: 8]));
     end
     frame_mark_set = 2;
     frame_mark_sequence = packet.sequence_number;
@@ -454,6 +493,9 @@ module ssic_partner
       length = packet.length();
       start = frame.size();
       frame_payload_start = start;
+      if (first_time) begin
+        fault_set(SDP, packet.sdp_fault);
+      end
       frame.push_back(k_symbol(SDP));
       frame.push_back(k_symbol(SDP));
       frame.push_back(k_symbol(SDP));
@@ -477,6 +519,16 @@ module ssic_partner
       end
       while (frame.size() % 4 != 0) begin
         frame.push_back(d_symbol(8'h00));
+      end
+      // an END moved by whole beats, late behind logical idle or early over the last CRC beat
+      for (int i = 0; first_time && i < 4 * packet.end_moved; i++) begin
+        frame.push_back(d_symbol(8'h00));
+      end
+      for (int i = 0; first_time && i < -4 * packet.end_moved; i++) begin
+        void'(frame.pop_back());
+      end
+      if (first_time) begin
+        fault_set(packet.abort ? EDB : END, packet.end_fault);
       end
       for (int i = 0; i < 3; i++) begin
         frame.push_back(k_symbol(first_time && packet.abort ? EDB : END));
@@ -504,10 +556,26 @@ module ssic_partner
         packet.intact_bytes = packet.length();
         packet.exact_bytes = packet.length();
       end
+      // a payload start or end that is no set is a framing error, with the bytes that arrived before it
+      if (!set_taken(packet.end_fault) || packet.end_moved != 0) begin
+        packet.bad_payload_sent = 1;
+        packet.intact_bytes = packet.length();
+        packet.exact_bytes = packet.length();
+      end
+      if (!set_taken(packet.sdp_fault)) begin
+        packet.bad_payload_sent = 1;
+        packet.intact_bytes = 0;
+        packet.exact_bytes = 0;
+      end
       packet.bad_crc16 = 0;
       packet.bad_crc5 = 0;
       packet.bad_crc32 = 0;
       packet.abort = 0;
+      packet.shp_fault = 0;
+      packet.sdp_fault = 0;
+      packet.end_fault = 0;
+      packet.end_moved = 0;
+      packet.header_k_symbol_at = -1;
     end
   endfunction
 
@@ -530,6 +598,8 @@ module ssic_partner
   function automatic void build_frame();
     ssic_packet packet;
     frame.delete();
+    frame_faults.delete();
+    frame_lcmd_class = -1;
     frame_set = 0;
     frame_mark_set = -1;
     frame_cut_set = -1;
@@ -565,15 +635,21 @@ module ssic_partner
     // link commands first, in order unless a delay holds one back
     if (lcmd_ready() >= 0) begin
       lcmd_entry_t entry;
+      int framing;
       entry = lcmd_queue[lcmd_ready()];
       lcmd_queue.delete(lcmd_ready());
+      framing = 0;
+      if (lcmd_framing.size() > 0 && lcmd_framing[0].class_type == entry.value[10:7]) begin
+        framing = lcmd_framing.pop_front().faults;
+      end
       if (entry.value[10:7] == LC_LRTY) begin
         replay_after_lrty = 0;
       end
       if (entry.value[10:7] == LC_LPMA && pm_state == P_WAIT_ANSWER) begin
         pm_state = P_ENTER;
       end
-      push_lcmd_frame(entry.value, entry.fault);
+      push_lcmd_frame(entry.value, entry.fault, framing);
+      frame_lcmd_class = int'(entry.value[10:7]);
       if (trace) begin
         note($sformatf("sending %s", lcmd_name(entry.value)));
       end
@@ -684,6 +760,45 @@ module ssic_partner
     ring_mark[index] = 0;
   endfunction
 
+  // each fault is checked against the symbol that it replaces, so that it lands on the set and place meant
+  function automatic void apply_faults(input int index, input symbol_t symbols[8], input logic [7:0] keys[8]);
+    symbol_fault_t fault;
+    int base;
+    int symbol;
+    int lane;
+    int slot;
+    base = 8 * (frame_set - 1);
+    while (frame_faults.size() > 0 && frame_faults[0].index < base + 8) begin
+      fault = frame_faults.pop_front();
+      symbol = fault.index - base;
+      if (symbol < 0 || symbols[symbol] != k_symbol(fault.code)) begin
+        fail($sformatf("set fault at frame symbol %0d of set %0d misses its symbol %02h", fault.index, frame_set - 1,
+                       fault.code));
+      end
+      lane = symbol % 4;
+      slot = symbol / 4;
+      case (fault.way)
+        SYMBOL_WRONG_CODE: ring_data[index][lane][8*slot +: 8] = fault.substitute;
+        SYMBOL_K_CLEAR: begin
+          // sent scrambled, so that the receiver descrambles it back to the right code and only the K flag is wrong
+          ring_data[index][lane][8*slot +: 8] = fault.code ^ keys[symbol];
+          ring_ctrl[index][lane][slot] = 1'b0;
+        end
+        default: ring_err[index][lane][slot] = 1'b1;
+      endcase
+      symbol_faults_sent++;
+    end
+  endfunction
+
+  // the next frame is built a word early, to see whether the extra word goes ahead of it
+  function automatic bit ahead_word_due();
+    if (ahead_word_lane < 0 || frame.size() > 0 || link_state != L_U0) begin
+      return 0;
+    end
+    build_frame();
+    return ahead_word_lcmd < 0 ? frame_is_packet : frame_lcmd_class == ahead_word_lcmd;
+  endfunction
+
   function automatic void produce_word();
     int index;
     symbol_t symbols[8];
@@ -691,6 +806,7 @@ module ssic_partner
     int lose_lane;
     bit flagged;
     logic [7:0] key;
+    logic [7:0] keys[8];
     bit lcmd_set;
     index = int'(produced % RING);
     produced++;
@@ -754,6 +870,12 @@ module ssic_partner
           framer_count = 1;
         end else if (filler_percent > 0 && $urandom_range(0, 99) < filler_percent && frame.size() > 0) begin
           put_word(index, 1'b1, FLR, FLR, 2'b11);
+        end else if (ahead_word_due()) begin
+          put_word(index, 1'b1, FLR, FLR, 2'b11);
+          ring_data[index][ahead_word_lane] = 16'h5A5A;
+          ring_ctrl[index][ahead_word_lane] = 2'b00;
+          ring_err[index][ahead_word_lane] = 2'b11;
+          ahead_word_lane = -1;
         end else if (frame_extra_lane >= 0 && frame_is_packet && frame_set == 1 && frame.size() > 0) begin
           // a filler word with both symbols corrupted, which that lane can only take as data, placed on a word
           // count of the parity asked for after one plain filler word where needed
@@ -770,6 +892,7 @@ module ssic_partner
           ring_mark[index] = mark;
           for (int i = 0; i < 8; i++) begin
             key = scrambler_key(tx_lfsr);
+            keys[i] = key;
             if (!symbols[i][8]) begin
               symbols[i][7:0] = symbols[i][7:0] ^ key;
             end
@@ -779,6 +902,7 @@ module ssic_partner
             ring_ctrl[index][lane] = {symbols[lane + 4][8], symbols[lane][8]};
             ring_err[index][lane] = flagged ? 2'b11 : 2'b00;
           end
+          apply_faults(index, symbols, keys);
           // a data word that arrives as filler, so that lane loses a word
           if (lose_lane >= 0) begin
             ring_data[index][lose_lane] = {FLR, FLR};
@@ -1871,6 +1995,13 @@ module ssic_partner
     queue_lcmd(value, fault, 0ns);
   endfunction
 
+  function automatic void fault_lcmd(input logic [3:0] class_type, input int faults);
+    lcmd_framing_t entry;
+    entry.class_type = class_type;
+    entry.faults = faults;
+    lcmd_framing.push_back(entry);
+  endfunction
+
   // packets that a fault at the peer's receiver may damage: any delivered byte may be wrong
   function automatic void expose_in_flight();
     ssic_packet packets[$];
@@ -1933,6 +2064,12 @@ module ssic_partner
 
   function automatic void lose_word(input int lane);
     lose_word_lane = lane;
+  endfunction
+
+  // a corrupted filler word on one lane just ahead of the next header, or of the next link command of a class and type
+  function automatic void extra_word_ahead(input int lane, input int class_type = -1);
+    ahead_word_lane = lane;
+    ahead_word_lcmd = class_type;
   endfunction
 
   function automatic void extra_word(input int lane, input int parity = -1);

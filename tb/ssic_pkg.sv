@@ -17,6 +17,59 @@ package ssic_pkg;
   // a symbol is {k flag, byte}
   typedef logic [8:0] symbol_t;
 
+  // faults on the four places of a framing set, two bits a place, symbol 0 in bits [1:0]
+  localparam int SYMBOL_WRONG_CODE = 1;
+  localparam int SYMBOL_K_CLEAR = 2;
+  localparam int SYMBOL_ERROR = 3;
+
+  function automatic int set_fault(input int place, input int way);
+    return way << (2 * place);
+  endfunction
+
+  function automatic int place_fault(input int faults, input int place);
+    return (faults >> (2 * place)) & 3;
+  endfunction
+
+  function automatic int places_out(input int faults);
+    int count;
+    count = 0;
+    for (int place = 0; place < 4; place++) begin
+      if (place_fault(faults, place) != 0) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int error_flags(input int faults);
+    int count;
+    count = 0;
+    for (int place = 0; place < 4; place++) begin
+      if (place_fault(faults, place) == SYMBOL_ERROR) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic bit set_taken(input int faults);
+    return places_out(faults) <= 1;
+  endfunction
+
+  // another kind's code, or the kind's own code in place of EPF
+  function automatic logic [7:0] wrong_code(input logic [7:0] code, input int place);
+    if (place == 3) begin
+      return code;
+    end
+    case (code)
+      SHP: return SDP;
+      SDP: return END;
+      END: return EDB;
+      EDB: return SLC;
+      default: return SHP;
+    endcase
+  endfunction
+
   // link command classes and types as {class, type}
   localparam logic [3:0] LC_LGOOD = 4'b0000;
   localparam logic [3:0] LC_LCRD = 4'b0001;
@@ -159,6 +212,11 @@ package ssic_pkg;
     bit abort;
     int cut_at;
     int k_symbol_at;
+    int header_k_symbol_at;
+    int shp_fault;
+    int sdp_fault;
+    int end_fault;
+    int end_moved;
     int sent_epoch;
 
     // outcome seen at the receiver
@@ -174,6 +232,7 @@ package ssic_pkg;
       id = id_value;
       cut_at = -1;
       k_symbol_at = -1;
+      header_k_symbol_at = -1;
       sent_epoch = -1;
       intact_bytes = 0;
       exact_bytes = -1;
