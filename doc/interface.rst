@@ -44,7 +44,8 @@ Ports
      - 1 each
      -
      - receive word clock of lane i, stops in hibernate, and runs for at
-       least 8 word clocks after ``rmmi_rx_burst`` i falls
+       least 8 word clocks after ``rmmi_rx_burst`` i falls and may restart
+       with ``rmmi_rx_burst`` i already high
    * - ``rx_rst_n0`` to ``rx_rst_n3``
      - in
      - 1 each
@@ -257,8 +258,9 @@ Register port
 
 A request is a level on ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` held stable.
-The port answers each request with ``reg_ack`` high for one cycle, two or
-more cycles after the request rises.
+The port answers each request with ``reg_ack`` high for one cycle, driven
+high by the second core_clk edge after the edge that first samples
+``reg_req`` high.
 On a read, ``reg_rdata`` is valid in that cycle and held until the next ack.
 A request held high after its ack is the next request.
 ``reg_ack`` stays low while the core is in reset.
@@ -283,7 +285,9 @@ Unmapped addresses read 0 and ignore writes.
      - CONTROL
      - RW
      - 0x0000_000F
-     - [0] link enable, [1] accept the partner's LGO_Ux, [3:2] target gear
+     - [0] link enable, [1] accept the partner's LGO_Ux, [3:2] target gear.
+       With the link disabled the lanes stall and STATUS shows 0, and queued
+       headers wait until the link is enabled again.
    * - 0x08
      - COMMAND
      - WO, reads 0
@@ -321,7 +325,10 @@ Unmapped addresses read 0 and ignore writes.
      - HIBERNATE_TICKS
      - RW
      - 1,000
-     - time held in hibernate for a gear change, in core cycles
+     - time held in hibernate for a gear change, in core cycles, which must
+       cover the time by which the partner enters hibernate later than this
+       side.
+       With less, the gear change can cost one U0 recovery period.
    * - 0x40
      - HEADER_CRC_ERRORS
      - RO, write clears
@@ -342,12 +349,14 @@ Unmapped addresses read 0 and ignore writes.
      - LBAD_SENT
      - RO, write clears
      - 0
-     - LBAD commands sent
+     - LBAD commands sent, counted when link_tx starts the command, so one
+       flushed by a tx reset is still counted
    * - 0x50
      - LRTY_SENT
      - RO, write clears
      - 0
-     - LRTY commands sent
+     - LRTY commands sent, counted when link_tx starts the command, so one
+       flushed by a tx reset is still counted
    * - 0x54
      - RECOVERY_COUNT
      - RO, write clears
@@ -365,6 +374,11 @@ Unmapped addresses read 0 and ignore writes.
      - RO, write clears
      - 0
      - headers with an unexpected sequence number and unexpected LGOODs
+
+CONTROL[31:4] read 0 and ignore writes.
+The tick registers are 32 bits.
+A tick register write is used from the next start or restart of its timer, so
+a running period ends on the old value.
 
 STATUS[3:0] gives the link state.
 
@@ -398,10 +412,13 @@ LANE_ERRORS can rise by up to four in one cycle.
 A clear and events in the same cycle leave the counter at the number of those
 events (1 for every counter but LANE_ERRORS).
 A COMMAND write in the same cycle as a link event is taken after the event.
+COMMAND[5] has no effect while the link is in Recovery, and a power request
+outside U0 or a wake outside U1, U2 and U3 has none either, the power
+handshake included.
 A power request, wake or forced Recovery written in the cycle in which a link
 event takes U0 into Recovery is dropped without a count, and STATUS and
 RECOVERY_COUNT show the Recovery that the event caused.
 A link error while the link is already in Recovery is not a new entry and is
 not counted.
-STATUS reads 0x31 after a core reset, because the link trains at gear 3 as
+STATUS[5:0] reads 0x31 after a core reset, because the link trains at gear 3 as
 soon as the reset ends.

@@ -132,7 +132,8 @@ link.
    * - RMMI transmit
      - ``lane_command`` returns to stall, so every lane ends its burst once the
        FIFO is flushed.
-       ``rmmi_tx_gear`` returns to 3 within three ``tx_wclk`` cycles.
+       ``rmmi_tx_gear`` returns to 3 by the fifth ``tx_wclk`` edge after
+       ``core_rst_n`` falls.
      - ``rmmi_tx_burst``, ``rmmi_tx_hibern8``, ``rmmi_tx_data`` and
        ``rmmi_tx_ctrl`` are low on every lane.
        ``rmmi_tx_gear`` keeps the gear in use.
@@ -173,8 +174,8 @@ link.
    * - First cycle after the reset
      - A valid or request raised then is held off until the core leaves
        reset two core_clk edges later, and is then taken normally.
-       ``up_txd_tready`` is first high on the second core_clk edge after
-       ``core_rst_n`` rises, and a data packet header is taken after its
+       ``up_txd_tready`` is driven high by the second core_clk edge after
+       ``core_rst_n`` rises, so the first transfer is on the third, and a data packet header is taken after its
        payload.
      - The ready inputs are registered from the third tx_wclk edge after
        ``tx_rst_n`` rises.
@@ -342,8 +343,8 @@ step, the wrap included, changes one bit.
 The code is the middle 2 x EB_DEPTH entries of the binary-reflected Gray code
 of the next power of two.
 
-The largest skew between lanes at the RMMI is four words (13.7 ns), and the
-deskew holds up to EB_DEPTH - 6 words of skew.
+The largest skew between lanes at the RMMI is 13.7 ns at every gear, and the
+deskew holds up to (EB_DEPTH - 6) x 3.43 ns of skew.
 The deskew reads a word from every lane only when all four buffers hold one,
 so the earliest lane's buffer holds the skew plus what the crossing adds.
 
@@ -759,6 +760,10 @@ The errors counted are:
 * a framing error inside the payload (a missing END, a K symbol, a beat other
   than SDP after a data header, or a length over 1,024 bytes).
 
+A data packet header with a length over 1,024 is accepted, and its payload is
+delivered as one beat with ``up_rxd_tkeep`` 0000 and ``up_rxd_tuser``, counted
+in PAYLOAD_CRC_ERRORS.
+
 The receiver cuts a payload at the next burst start, which also ends every
 payload open at Recovery, and delivers it in the same way but does not count
 it.
@@ -880,7 +885,8 @@ Recovery
 Recovery is entered on any link error: a sequence error, an unexpected
 LGOOD, an LCRD out of letter order, before the advertisement or while four
 credits are already held, an LBAD before the advertisement, a timer, a lone
-tx or lane reset, or a training set received in U0.
+tx or lane reset, a lost lane alignment (deskew_error), or a training set
+received in U0.
 It is also entered when the link is enabled, on a forced Recovery or gear
 change command, and on leaving U1, U2 or U3.
 It ends the burst on all lanes, starts a new one, and sends TS1 until eight
@@ -912,8 +918,8 @@ sequence number minus one (header sequence advertisement).
 The receiver then sets the partner's outstanding credits to 0 and sends one
 LCRD for every credit not held by a payload buffer (credit advertisement),
 still under the queue rule of section Credits and buffers.
-The transmitter's credits start at 0 on entry to U0 and count the LCRDs that
-it receives.
+The transmitter's credits are 0 until this side sends TS2, and count the
+LCRDs received from then on.
 It sends no header until the partner's advertisement has arrived.
 The partner takes the first LGOOD after Recovery as the advertisement, so
 nothing else is framed in U0 before this side's advertisement has been sent.
@@ -955,12 +961,16 @@ Gear change
 
 A register request sets a target gear, which is sent in the training sets of a
 Recovery.
+The training sets carry the target gear latched by the last gear command
+(COMMAND[4]).
+Writing CONTROL[3:2] alone changes nothing, and a gear that the partner
+refused stays in the training sets until the next gear command.
 When both sides' training sets carry the same new gear, both enter hibernate,
 drive ``rmmi_tx_gear``, wait the programmed hibernate time, leave hibernate and
 train again.
 A gear change therefore enters Recovery twice.
-A gear command with a target gear of 0 acts as a forced Recovery with no gear
-change.
+A gear command to the gear in use, like one with target 0, acts as a forced
+Recovery.
 
 Timers
 ~~~~~~
