@@ -613,9 +613,6 @@ Known weaknesses
 - A link command that found the receive command queue full would be
   dropped; the specification bounds the arrivals so that at most three of
   the four entries are held.
-- Three-bit lane word counts limit how far a lane can slip.
-- Exact framing symbols are needed, so a lost word on SHP, SDP or END costs a
-  Recovery.
 - A core reset alone needs the partner's reset too.
 - The abstract carries no antenna data, so nets that the chip routes to the
   block's pins must be checked and repaired for antennas at the chip level.

@@ -167,6 +167,10 @@ LRTY after an LBAD (specification, section Sequence and retry).
      - The header appears on the receive header channel and LGOOD_n is sent.
    * - Header whose SHP set has one wrong symbol and a bad CRC-16 or CRC-5
      - LBAD is sent, HEADER_CRC_ERRORS counts one, and nothing is delivered.
+   * - Header whose link control word holds a symbol with the error flag,
+       whatever its CRC-5
+     - LBAD is sent, HEADER_CRC_ERRORS counts one, and nothing is delivered.
+       LBAD follows the LGOODs of the headers accepted before it.
    * - Header whose SHP set has two or more wrong symbols
      - Nothing is delivered or sent for it, and its payload is ignored.
        A header that follows it arrives with an unexpected sequence number,
@@ -186,6 +190,9 @@ LRTY after an LBAD (specification, section Sequence and retry).
    * - Link command whose SLC set has one wrong symbol
      - The command acts as usual. With both word copies bad, or a K symbol in
        the word beat, it is ignored and LCMD_CRC_ERRORS counts one.
+   * - Link command word copy that holds a symbol with the error flag,
+       whatever its CRC-5
+     - That copy is not taken, and the other copy acts if it is good.
    * - Link command whose SLC set has two or more wrong symbols
      - The command is lost without a count. After a lost LGOOD_n the next
        LGOOD is unexpected (SEQUENCE_ERRORS, Recovery), and after a lost LCRD
@@ -333,7 +340,8 @@ Unmapped addresses read 0 and ignore writes.
      - HEADER_CRC_ERRORS
      - RO, write clears
      - 0
-     - headers with a bad CRC-16 or CRC-5, or broken by a K symbol
+     - headers with a bad CRC-16 or CRC-5, with a flagged symbol in the link
+       control word, or broken by a K symbol
    * - 0x44
      - PAYLOAD_CRC_ERRORS
      - RO, write clears

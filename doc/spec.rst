@@ -167,8 +167,10 @@ link.
        The header sequence advertisement acknowledges what was received,
        every unacknowledged header is resent with its payload, and the
        credit advertisement restores the credits.
-     - ``lane_reset_seen`` sends the link to Recovery, which ends as after a
-       tx reset.
+     - The rise of ``lane_reset_seen`` sends the link to Recovery in every
+       link state, which ends as after a tx reset.
+       No state waits for the lane to leave reset, because its clock can be
+       stopped until this side's burst wakes the partner.
        The partner sees TS1 and enters Recovery, and the MK0 of its new burst
        realigns the deskew.
    * - First cycle after the reset
@@ -265,7 +267,7 @@ Data flow and units
        count, elastic buffer write
    * - ``elastic_buffer`` (x4)
      - rx_wclk i / core RX
-     - Gray-pointer FIFO of EB_DEPTH 24-bit words in flops
+     - Gray-pointer FIFO of EB_DEPTH words of WORD_BITS in flops
    * - ``deskew``
      - core RX
      - aligns the lanes on the tag, reads all four in lockstep, realigns on
@@ -333,9 +335,12 @@ Elastic buffer
      - error flags
    * - [20]
      - burst-start tag, set on the first word after an MK0 word
-   * - [23:21]
-     - word count, the low three bits of the lane's count of words since
-       the MK0 word
+   * - [WORD_BITS-1:21]
+     - word count, the low COUNT_BITS bits of the lane's count of words
+       since the MK0 word
+
+COUNT_BITS is clog2(2 x EB_DEPTH + 1), 5 at EB_DEPTH 12 and 14 and 6 from 16
+to 24, and WORD_BITS is COUNT_BITS + 21 (section Deskew).
 
 EB_DEPTH is even, 12 to 24.
 Pointers count in a cyclic Gray code of 2 x EB_DEPTH states in which every
@@ -383,22 +388,23 @@ Without a correction that lane would stay one word out of step until the
 next burst start, which in U0 can be far off.
 
 lane_rx therefore counts every word of a burst from its MK0 word on, filler
-and marker words included, and stores the low three bits of the count with
-each word that it writes (bits [23:21]).
+and marker words included, and stores the low COUNT_BITS bits of the count
+with each word that it writes.
 Filler and markers are sent on all four lanes at once, so the four words of
 one set carry the same count.
 The deskew compares the four counts at each lockstep read.
 
-* A lane whose count is one to three behind the others, or lower in a set
-  of tagged words, holds a gained word.
+* A lane whose count is behind the others (the difference, modulo
+  2^COUNT_BITS, has its top bit set) holds a gained word.
   That word is dropped while the other lanes hold.
-* A lane whose count is one to four ahead of the others, or higher in a set
-  of tagged words, has lost a word.
+* A lane whose count is ahead of the others has lost a word.
   It holds while the other three are read, and the set is completed with
   error symbols (0x00, K clear) in that lane's place.
 
-The decision is made one cycle after the counts are seen and applied on the
-next, which keeps the count logic off the read path.
+A set whose counts agree is taken in the cycle in which its last word is
+at the head.
+A repair is decided once the heads have stood for one cycle and applied on
+the next, which keeps the count subtraction off the read path.
 Either way the lanes are aligned again at once.
 The two symbols of the repaired lane in the set read at the realignment carry
 the error flag and are counted in LANE_ERRORS, so a framing set in that set
@@ -411,9 +417,15 @@ Once aligned, a word left alone for the wait limit is a gained word, and three
 words that wait that long for a fourth have lost their partner.
 A second repair before a clean set, counts that fit neither pattern, and a set
 whose tags disagree lose the alignment and raise ``deskew_error``.
-Three bits of count tell ahead from behind only within about four words, so a
-lane that gains a word four to eleven words before data loses the alignment,
-and one eight words away passes one set unflagged (the CRCs catch it).
+The counts tell ahead from behind over every distance at which two heads can
+be compared.
+The last head must arrive within the wait limit, 7 x (EB_DEPTH - 5) / 2 core
+cycles, of the first, and the lane skew adds 13.7 ns, so at the gear 3 word of
+3.43 ns two compared words are at most (wait limit + 16.7 ns) / 3.43 ns places
+apart, with 3 ns allowed for the crossing.
+That is 24 places at EB_DEPTH 24 and 11 at EB_DEPTH 12, and at most EB_DEPTH
+places at every accepted depth, so 2 x EB_DEPTH + 1 values suffice.
+Lower gears have longer words and so fewer places.
 
 Transmit FIFO
 ~~~~~~~~~~~~~
@@ -554,6 +566,10 @@ Everything after the set is checked as for an exact set, by the rules of
 sections Sequence and retry and Payload errors: the CRC-16, CRC-5 and sequence
 number of a header, the length, CRC-32 and END position of a payload, and the
 link command word copies.
+A command word copy or a header's link control word that holds a symbol with
+the error flag fails whatever its CRC-5, because a CRC-5 passes one damaged
+word in 32.
+The CRC-16 alone judges a flagged symbol in DW0 to DW2 or the CRC-16 bytes.
 A command word beat that holds a K symbol is no command, and is counted in
 LCMD_CRC_ERRORS like one with both copies bad.
 A K symbol inside a header or payload still breaks it.
@@ -607,7 +623,8 @@ A link command is one set, SLC SLC SLC EPF followed by the two-byte link
 command word twice.
 The word holds the subtype in bits [3:0], zeros in [6:4], the type in [8:7],
 the class in [10:9], and the CRC-5 over bits [10:0] in [15:11].
-The receiver takes the first copy whose CRC-5 is good.
+The receiver takes the first copy whose CRC-5 is good and whose symbols have
+their error flags clear, because the CRC-5 passes one damaged word in 32.
 With both copies bad the command is ignored and counted.
 
 .. list-table::
@@ -713,9 +730,14 @@ It keeps ``rx_wclk`` running for at least 8 word clocks after
 reach the elastic buffer before the clock stops.
 lane_rx drops every word of a burst before its first MK0 word, every filler
 word, and every MK0 word, and tags the first word after an MK0 word.
-A word in which one symbol is MK0 and the other carries a decode error is
-taken as an MK0 word, and the same holds for FLR and filler words, because a
-single bad symbol must neither lose a burst start nor add a word to one lane.
+Before the lane's first MK0 word of the burst, a word in which one symbol is
+MK0 and the other carries a decode error is taken as an MK0 word, because a
+single bad symbol must not lose a burst start.
+After it only an exact MK0 MK0 word is a marker, because COM has the same code
+and a training set with one bad symbol must cost no more than that set.
+A word in which one symbol is FLR and the other carries a decode error is
+taken as filler in every place, so that a bad symbol does not add a word to
+one lane.
 Decode errors in the words that lane_rx drops are not counted in LANE_ERRORS.
 
 Link protocol
@@ -729,8 +751,11 @@ The transmitter numbers headers in order, and sends no new header while four
 are unacknowledged.
 The receiver accepts a good header only with the expected number, stores it,
 and sends LGOOD_n.
-A header with a bad CRC-16 or CRC-5, or broken by a K symbol before its end,
-is answered with LBAD and counted.
+A header with a bad CRC-16 or CRC-5, with the error flag on a symbol of its
+link control word, or broken by a K symbol before its end, is answered with
+LBAD and counted.
+The LBAD is sent after the LGOODs of the headers accepted before the bad one,
+so that the partner resends from the bad header.
 Every header after it is ignored until an LRTY arrives, and a bad header among
 them is counted but not answered.
 A header or link command broken by a new burst is dropped without a count or
@@ -1339,7 +1364,9 @@ Pulses or synchronized levels.
    * - ``rx_lane_burst[3:0]``
      - each lane's ``rmmi_rx_burst`` synchronized into core_clk
    * - ``lane_reset_seen[3:0]``, ``tx_reset_seen``
-     - high while the synchronized reset of that domain is asserted
+     - high while the synchronized reset of that domain is asserted; a lane's
+       counts as a link event when it rises, and the tx reset for as long as
+       it lasts
    * - ``deskew_error``
      - alignment lost
    * - ``deskew_aligned``
@@ -1951,8 +1978,8 @@ Sizing
 The cell count is an estimate of about 50,000.
 EB_DEPTH (planned 16, accepted 12 to 24, even) is the sizing parameter, set
 after the first synthesis to come nearest 50,000.
-Each step of two in EB_DEPTH adds or removes 192 storage flops (two 24-bit
-words in four lanes) with their read multiplexers.
+Each step of two in EB_DEPTH adds or removes 216 storage flops (two 27-bit
+words in four lanes, from EB_DEPTH 16 on) with their read multiplexers.
 The synthesized count is the one compared with 50,000.
 The placed count, with its hold, tree and repair cells, is reported beside it,
 and about 2,600 hold cells are expected on the macro and port inputs.

@@ -1,33 +1,35 @@
 module deskew #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 16,
+  parameter int COUNT_BITS = 6
 ) (
-  input  logic        clk,
-  input  logic        reset_n,
+  input  logic                         clk,
+  input  logic                         reset_n,
 
   // heads of the four elastic buffers
-  input  logic [3:0]  lane_valid,
-  input  logic [95:0] lane_word,
-  input  logic [3:0]  lane_flushing,
-  output logic [3:0]  lane_take,
+  input  logic [3:0]                   lane_valid,
+  input  logic [4*(COUNT_BITS+21)-1:0] lane_word,
+  input  logic [3:0]                   lane_flushing,
+  output logic [3:0]                   lane_take,
 
   // beats to the descrambler
-  output logic        beat_valid,
-  output logic [31:0] beat_data,
-  output logic [3:0]  beat_k,
-  output logic [3:0]  beat_err,
-  output logic        beat_start,
+  output logic                         beat_valid,
+  output logic [31:0]                  beat_data,
+  output logic [3:0]                   beat_k,
+  output logic [3:0]                   beat_err,
+  output logic                         beat_start,
 
-  output logic        deskew_error,
-  output logic        deskew_aligned,
-  output logic        deskew_busy
+  output logic                         deskew_error,
+  output logic                         deskew_aligned,
+  output logic                         deskew_busy
 );
 
   // a lane waits this many core cycles for the others, enough for
   // EB_DEPTH - 6 words of skew and short of filling the earliest buffer
   localparam int WAIT_LIMIT = 7 * (EB_DEPTH - 5) / 2;
   localparam int WAIT_BITS = $clog2(WAIT_LIMIT + 1);
+  localparam int WORD_BITS = COUNT_BITS + 21;
 
-  logic [2:0]           counts [4];
+  logic [COUNT_BITS-1:0] counts [4];
   logic [3:0]           raw_tags;
   logic [3:0]           raw_tagged_heads;
   logic [3:0]           tag_flip;
@@ -36,11 +38,13 @@ module deskew #(
   logic                 all_valid;
   logic                 tags_agree;
   logic                 counts_agree;
+  logic                 heads_kept;
   logic                 heads_ready;
   logic                 take_set;
   logic                 tag_fault;
   logic                 discrepancy;
   logic [3:0]           odd_lane;
+  logic [3:0]           odd_found;
   logic [3:0]           lane_ahead;
   logic                 odd_ahead;
   logic                 compare_repair;
@@ -78,14 +82,14 @@ module deskew #(
   logic [3:0]           held_err;
 
   for (genvar i = 0; i < 4; i++) begin : lane
-    assign counts[i] = lane_word[24*i+23:24*i+21];
-    assign raw_tags[i] = lane_word[24*i+20];
-    assign low_data[8*i+7:8*i] = lane_word[24*i+7:24*i];
-    assign high_data[8*i+7:8*i] = lane_word[24*i+15:24*i+8];
-    assign low_k[i] = lane_word[24*i+16];
-    assign high_k[i] = lane_word[24*i+17];
-    assign low_err[i] = lane_word[24*i+18];
-    assign high_err[i] = lane_word[24*i+19];
+    assign counts[i] = lane_word[WORD_BITS*i+WORD_BITS-1:WORD_BITS*i+21];
+    assign raw_tags[i] = lane_word[WORD_BITS*i+20];
+    assign low_data[8*i+7:8*i] = lane_word[WORD_BITS*i+7:WORD_BITS*i];
+    assign high_data[8*i+7:8*i] = lane_word[WORD_BITS*i+15:WORD_BITS*i+8];
+    assign low_k[i] = lane_word[WORD_BITS*i+16];
+    assign high_k[i] = lane_word[WORD_BITS*i+17];
+    assign low_err[i] = lane_word[WORD_BITS*i+18];
+    assign high_err[i] = lane_word[WORD_BITS*i+19];
     assign fill_bytes[8*i+7:8*i] = {8{repair_fill[i]}};
   end
 
@@ -93,7 +97,6 @@ module deskew #(
   // beside the take, which keeps the tag correction below off the take path
   assign raw_tagged_heads = lane_valid & raw_tags;
   assign all_valid = &lane_valid;
-  assign counts_agree = counts[0] == counts[1] && counts[0] == counts[2] && counts[0] == counts[3];
 
   assign heads_ready = all_valid
                     && !high_pending
@@ -101,8 +104,9 @@ module deskew #(
                     && !(|discard_lanes)
                     && !(|lane_flushing);
 
+  assign counts_agree = counts[0] == counts[1] && counts[0] == counts[2] && counts[0] == counts[3];
   assign take_set = heads_ready && counts_agree && (deskew_aligned || &raw_tags);
-  assign discrepancy = heads_ready && !counts_agree && (deskew_aligned || &raw_tags);
+  assign discrepancy = heads_ready && heads_kept && !counts_agree && (deskew_aligned || &raw_tags);
 
   // a repaired lane can leave the burst-start tag on the wrong word, and its
   // flip moves the tag to the word that now stands in that set
@@ -111,28 +115,40 @@ module deskew #(
   assign tags_agree = &tags || !(|tags);
   assign tag_fault = deskew_aligned && take_set && !tags_agree;
 
-  // one lane whose count differs from three that agree
+  // one lane whose count differs from three that agree, ahead of them after a
+  // lost word and behind them after a gained one
   for (genvar i = 0; i < 4; i++) begin : compare
     localparam int NEXT = (i + 1) % 4;
     localparam int OPPOSITE = (i + 2) % 4;
     localparam int PREVIOUS = (i + 3) % 4;
 
-    logic [2:0] lead;
+    logic [COUNT_BITS-1:0] lead;
 
-    assign odd_lane[i] = counts[i] != counts[NEXT]
-                      && counts[i] != counts[OPPOSITE]
-                      && counts[i] != counts[PREVIOUS]
-                      && counts[NEXT] == counts[OPPOSITE]
-                      && counts[NEXT] == counts[PREVIOUS];
+    assign odd_found[i] = counts[i] != counts[NEXT]
+                       && counts[i] != counts[OPPOSITE]
+                       && counts[i] != counts[PREVIOUS]
+                       && counts[NEXT] == counts[OPPOSITE]
+                       && counts[NEXT] == counts[PREVIOUS];
 
-    // one to four words ahead is taken as a lost word and one to three behind
-    // as a gained one, because three bits cannot say more, but tagged heads
-    // are the first words after MK0 and their counts can be compared whole
     assign lead = counts[i] - counts[NEXT];
-    assign lane_ahead[i] = &tags ? counts[i] > counts[NEXT] : !lead[2] || lead[1:0] == 2'd0;
+    assign lane_ahead[i] = !lead[COUNT_BITS-1];
   end
 
-  assign odd_ahead = |(odd_lane & lane_ahead);
+  // the odd lane and its direction are found a cycle before a repair uses
+  // them, to keep the subtraction off the take path, so a discrepancy is
+  // acted on only once the heads have stood for a cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      heads_kept <= 1'b0;
+    end else begin
+      heads_kept <= &(lane_valid & ~lane_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    odd_lane <= odd_found;
+    odd_ahead <= |(odd_found & lane_ahead);
+  end
 
   // a second repair before a clean set means the fault is not a single word,
   // so alignment is given up instead

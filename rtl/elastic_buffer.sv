@@ -1,25 +1,26 @@
 module elastic_buffer #(
-  parameter int EB_DEPTH = 16
+  parameter int EB_DEPTH = 16,
+  parameter int WORD_BITS = 27
 ) (
   // write side on the lane clock
-  input  logic        write_clk,
-  input  logic        write_reset_n,
-  input  logic        write_valid,
-  input  logic [23:0] write_word,
-  input  logic        write_burst,
+  input  logic                 write_clk,
+  input  logic                 write_reset_n,
+  input  logic                 write_valid,
+  input  logic [WORD_BITS-1:0] write_word,
+  input  logic                 write_burst,
 
   // read side on the RX region clock
-  input  logic        read_clk,
-  input  logic        read_reset_n,
-  output logic        read_valid,
-  output logic [23:0] read_word,
-  input  logic        read_take,
-  output logic        read_flushing,
+  input  logic                 read_clk,
+  input  logic                 read_reset_n,
+  output logic                 read_valid,
+  output logic [WORD_BITS-1:0] read_word,
+  input  logic                 read_take,
+  output logic                 read_flushing,
 
   // lane events on the ungated core clock
-  input  logic        core_clk,
-  output logic        lane_burst,
-  output logic        lane_reset_seen
+  input  logic                 core_clk,
+  output logic                 lane_burst,
+  output logic                 lane_reset_seen
 );
 
   localparam int POINTER_BITS = $clog2(2 * EB_DEPTH);
@@ -53,7 +54,7 @@ module elastic_buffer #(
     return (address == LAST_ADDRESS) ? '0 : address + 1'b1;
   endfunction
 
-  logic [23:0] storage [EB_DEPTH];
+  logic [WORD_BITS-1:0] storage [EB_DEPTH];
 
   logic [POINTER_BITS-1:0] write_count;
   logic [POINTER_BITS-1:0] write_gray;
@@ -72,7 +73,7 @@ module elastic_buffer #(
   logic [POINTER_BITS-1:0] read_count;
   logic [POINTER_BITS-1:0] read_gray;
   logic [EB_DEPTH-1:0]     read_select;
-  logic [23:0]             head_next;
+  logic [WORD_BITS-1:0]    head_next;
   logic                    read_stop;
   logic                    read_seen;
   logic [POINTER_BITS-1:0] write_gray_synced;
@@ -232,7 +233,7 @@ module elastic_buffer #(
   always_comb begin
     head_next = '0;
     for (int i = 0; i < EB_DEPTH; i++) begin
-      head_next = head_next | (storage[i] & {24{read_select[i]}});
+      head_next = head_next | (storage[i] & {WORD_BITS{read_select[i]}});
     end
   end
 

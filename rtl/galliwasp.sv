@@ -175,15 +175,21 @@ module galliwasp #(
   );
 
   // receive lanes
-  logic [3:0]       lane_word_valid;
-  logic [3:0][23:0] lane_word;
-  logic [3:0]       lane_word_burst;
-  logic [3:0]       buffer_valid;
-  logic [3:0][23:0] buffer_word;
-  logic [3:0]       buffer_take;
-  logic [3:0]       buffer_flushing;
-  logic [3:0]       rx_lane_burst;
-  logic [3:0]       lane_reset_seen;
+  // a word carries its place in the burst, and the deskew compares words up to
+  // EB_DEPTH places apart (its wait limit and the lane skew at the gear 3 word
+  // time), so the count must tell 2 x EB_DEPTH + 1 places apart
+  localparam int COUNT_BITS = $clog2(2 * EB_DEPTH + 1);
+  localparam int WORD_BITS = COUNT_BITS + 21;
+
+  logic [3:0]                lane_word_valid;
+  logic [3:0][WORD_BITS-1:0] lane_word;
+  logic [3:0]                lane_word_burst;
+  logic [3:0]                buffer_valid;
+  logic [3:0][WORD_BITS-1:0] buffer_word;
+  logic [3:0]                buffer_take;
+  logic [3:0]                buffer_flushing;
+  logic [3:0]                rx_lane_burst;
+  logic [3:0]                lane_reset_seen;
 
   for (genvar i = 0; i < 4; i++) begin : lane
     reset_sync reset_sync (
@@ -193,7 +199,9 @@ module galliwasp #(
       .reset_n(lane_reset_n[i])
     );
 
-    lane_rx receive (
+    lane_rx #(
+      .COUNT_BITS(COUNT_BITS)
+    ) receive (
       .clk(rx_wclk[i]),
       .reset_n(lane_reset_n[i]),
       .rmmi_rx_data(rx_data[i]),
@@ -206,7 +214,8 @@ module galliwasp #(
     );
 
     elastic_buffer #(
-      .EB_DEPTH(EB_DEPTH)
+      .EB_DEPTH(EB_DEPTH),
+      .WORD_BITS(WORD_BITS)
     ) buffer (
       .write_clk(rx_wclk[i]),
       .write_reset_n(lane_reset_n[i]),
@@ -236,7 +245,8 @@ module galliwasp #(
   logic        deskew_busy;
 
   deskew #(
-    .EB_DEPTH(EB_DEPTH)
+    .EB_DEPTH(EB_DEPTH),
+    .COUNT_BITS(COUNT_BITS)
   ) deskew (
     .clk(rx_clk),
     .reset_n(core_reset_n),

@@ -240,6 +240,8 @@ module link_rx (
   logic        beat_is_end;
   logic        beat_is_edb;
   logic        beat_is_com;
+  logic        copy_first_good;
+  logic        copy_second_good;
   logic [2:0]  error_count;
 
   assign error_count = {2'b00, rx_beat_err[0]} + {2'b00, rx_beat_err[1]} + {2'b00, rx_beat_err[2]} + {2'b00, rx_beat_err[3]};
@@ -267,6 +269,11 @@ module link_rx (
       beat_is_com <= (rx_beat_k == 4'b0001) & (rx_beat_data[7:0] == COM)
                      & ((rx_beat_data[15:8] == TS1_ID) | (rx_beat_data[15:8] == TS2_ID))
                      & (rx_beat_data[31:24] == rx_beat_data[15:8]);
+      // CRC-5 is checked a stage early to keep it off the command decode, and
+      // a flagged symbol fails its copy whatever the CRC-5 says, because the
+      // CRC-5 passes one damaged word in 32
+      copy_first_good <= crc5_good(rx_beat_data[15:0]) & ~(|rx_beat_err[1:0]);
+      copy_second_good <= crc5_good(rx_beat_data[31:16]) & ~(|rx_beat_err[3:2]);
     end
   end
 
@@ -493,11 +500,6 @@ module link_rx (
   logic        lcmd_event;
   logic        lcmd_good;
   logic [10:0] lcmd_word;
-  logic        copy_first_good;
-  logic        copy_second_good;
-
-  assign copy_first_good = crc5_good(beat_data[15:0]);
-  assign copy_second_good = crc5_good(beat_data[31:16]);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -523,7 +525,7 @@ module link_rx (
 
   always_ff @(posedge clk) begin
     if (header_done) begin
-      header_good <= ~header_broken & ((header_crc ^ 16'hFFFF) == beat_data[15:0]) & crc5_good(beat_data[31:16]);
+      header_good <= ~header_broken & ((header_crc ^ 16'hFFFF) == beat_data[15:0]) & copy_second_good;
       header_sequence_good <= beat_data[18:16] == rx_seq_accepted;
       header_data <= header_is_data;
     end

@@ -144,6 +144,7 @@ module link_state #(
   logic [2:0] drain_cycles;
   logic       drain_settled;
 
+  logic [3:0] lane_reset_before;
   logic       lone_reset;
   logic       all_lanes_burst;
   logic       partner_quiet;
@@ -201,7 +202,14 @@ module link_state #(
   assign drain_settled = drain_cycles == 3'd7;
 
   // error and wake conditions
-  assign lone_reset = (|lane_reset_seen) | tx_reset_seen;
+  // a lane reset counts only as it begins, because the lane leaves reset only
+  // once its clock runs, which in hibernate takes a burst from this side.
+  // tx_wclk never stops, so the tx reset counts for as long as it lasts.
+  always_ff @(posedge clk) begin
+    lane_reset_before <= lane_reset_seen;
+  end
+
+  assign lone_reset = (|(lane_reset_seen & ~lane_reset_before)) | tx_reset_seen;
   assign all_lanes_burst = &rx_lane_burst;
   assign rx_training = rx_ts1 | rx_ts2;
   assign unexpected_training = rx_ts1 | (rx_ts2 & ~trailing_ts2);

@@ -594,6 +594,8 @@ module link_tx (
   end
 
   // frame selection, in priority order
+  // LBAD waits for the LGOODs of the headers accepted before the bad one, or
+  // the partner would resend those headers and find them out of sequence
   assign lgood_due = rx_seq_accepted != lgood_sent_seq;
   assign lcrd_due = lcrd_allow_count != lcrd_sent_count;
 
@@ -612,7 +614,7 @@ module link_tx (
         training_start = 1'b1;
       end else if (link_u0 & advertise_req & ~advertise_ack) begin
         advertise_start = 1'b1;
-      end else if (link_u0 & advertised & lbad_req & ~lbad_ack) begin
+      end else if (link_u0 & advertised & lbad_req & ~lbad_ack & ~lgood_due) begin
         lbad_start = 1'b1;
       end else if (link_u0 & advertised & lrty_req) begin
         lrty_start = 1'b1;

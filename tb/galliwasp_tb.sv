@@ -927,14 +927,39 @@ module galliwasp_tb;
     bring_up();
     partner.allow_lbad = 1;
 
+    // the partner's LGOODs wait behind the payload, so the LBAD is due while they are
+    step = "LBAD behind the LGOODs of the headers before the bad one";
+    partner.allow_recovery = 1;
+    partner.log_lcmds = 1;
+    partner.lcmds_logged.delete();
+    void'(queue_tx(1, 1024));
+    wait (partner.parse_state == partner.R_PAYLOAD);
+    for (int i = 0; i < 4; i++) begin
+      packet = queue_rx(0, 0);
+      packet.bad_crc16 = i == 3;
+    end
+    drain(20us);
+    partner.log_lcmds = 0;
+    partner.allow_recovery = 0;
+    check_lbad_order();
+    if (partner.lbad_received != 1 || partner.recoveries != 1) begin
+      fail($sformatf("%0d LBAD and %0d Recovery entries for headers 0 to 2 good and 3 bad, expected 1 and none",
+                     partner.lbad_received, partner.recoveries - 1));
+    end
+    counters_expected[C_HEADER_CRC] += 1;
+    counters_expected[C_LBAD] += 1;
+    check_counters();
+
+    flagged_lcmd_words();
+
     step = "header CRC-16 error";
     queue_both(3, 50, 0, 200);
     packet = queue_rx(1, 300);
     packet.bad_crc16 = 1;
     queue_both(4, 50, 0, 200);
     drain(20us);
-    if (partner.lbad_received != 1) begin
-      fail($sformatf("%0d LBAD received for a bad CRC-16, expected 1", partner.lbad_received));
+    if (partner.lbad_received != 3) begin
+      fail($sformatf("%0d LBAD received for a bad CRC-16, expected 1", partner.lbad_received - 2));
     end
     counters_expected[C_HEADER_CRC] += 1;
     counters_expected[C_LBAD] += 1;
@@ -945,8 +970,8 @@ module galliwasp_tb;
     packet.bad_crc5 = 1;
     queue_both(3, 50, 0, 100);
     drain(20us);
-    if (partner.lbad_received != 2) begin
-      fail($sformatf("%0d LBAD received for a bad CRC-5, expected 2", partner.lbad_received));
+    if (partner.lbad_received != 4) begin
+      fail($sformatf("%0d LBAD received for a bad CRC-5, expected 1", partner.lbad_received - 3));
     end
     counters_expected[C_HEADER_CRC] += 1;
     counters_expected[C_LBAD] += 1;
@@ -1026,6 +1051,88 @@ module galliwasp_tb;
     end
     check_idle_status();
     finish();
+  endtask
+
+  task automatic check_lbad_order();
+    int lbad_at;
+    int lgood_at[3];
+    string order;
+    lbad_at = -1;
+    lgood_at = '{-1, -1, -1};
+    order = "";
+    foreach (partner.lcmds_logged[i]) begin
+      order = {order, " ", lcmd_name(partner.lcmds_logged[i])};
+      if (partner.lcmds_logged[i][10:7] == LC_LBAD && lbad_at < 0) begin
+        lbad_at = i;
+      end
+      if (partner.lcmds_logged[i][10:7] == LC_LGOOD && partner.lcmds_logged[i][2:0] < 3
+          && lgood_at[partner.lcmds_logged[i][2:0]] < 0) begin
+        lgood_at[partner.lcmds_logged[i][2:0]] = i;
+      end
+    end
+    for (int n = 0; n < 3; n++) begin
+      if (lbad_at < 0 || lgood_at[n] < 0 || lgood_at[n] > lbad_at) begin
+        fail($sformatf("link commands received in the order%s, expected LGOOD_0, LGOOD_1 and LGOOD_2 ahead of LBAD",
+                       order));
+      end
+    end
+  endtask
+
+  // a word that a flagged symbol leaves passing its CRC-5 must not be taken
+  task automatic flagged_lcmd_words();
+    ssic_packet packet;
+    int recoveries;
+    int lbads;
+    string state;
+    partner.allow_recovery = 1;
+    recoveries = partner.recoveries;
+    lbads = partner.lbad_received;
+
+    step = "a lost word in an LGOOD completed with fill that passes CRC-5";
+    partner.damage(LC_LGOOD, 0, 1, partner.DAMAGE_LOST_WORD, 0, 1);
+    for (int i = 0; i < 3; i++) begin
+      void'(queue_tx(0, 0));
+    end
+    drain(20us);
+    if (partner.damages_sent != 1 || partner.recoveries != recoveries) begin
+      describe_dut(state);
+      fail($sformatf("%0d Recovery entries after an LGOOD whose first copy holds the fill of a lost word, expected none (%s)",
+                     partner.recoveries - recoveries, state));
+    end
+    counters_expected[C_LANE] += 2;
+    check_counters();
+
+    step = "flagged bytes in the first copy of LGOOD and LCRD";
+    partner.damage(LC_LGOOD, 0, 5, partner.DAMAGE_PASSING_BYTE);
+    partner.damage(LC_LCRD, 0, 4, partner.DAMAGE_PASSING_BYTE);
+    partner.damage(LC_LGOOD, 0, 4, partner.DAMAGE_PASSING_BYTE);
+    for (int i = 0; i < 4; i++) begin
+      void'(queue_tx(0, 0));
+    end
+    drain(20us);
+    if (partner.damages_sent != 4 || partner.recoveries != recoveries) begin
+      describe_dut(state);
+      fail($sformatf("%0d Recovery entries after link commands whose flagged first copy passes CRC-5, expected none (%s)",
+                     partner.recoveries - recoveries, state));
+    end
+    counters_expected[C_LANE] += 3;
+    check_counters();
+
+    // 0x2804 arrives as 0xDE04, for example, with bits [2:0] intact
+    step = "a flagged high byte in a header's link control word";
+    partner.damage(-1, 2, 3, partner.DAMAGE_PASSING_BYTE);
+    packet = queue_rx(0, 0);
+    drain(20us);
+    if (partner.damages_sent != 5 || partner.lbad_received != lbads + 1 || partner.recoveries != recoveries) begin
+      describe_dut(state);
+      fail($sformatf("%0d LBAD and %0d Recovery entries for a header whose flagged link control word passes CRC-5, expected 1 and none (%s)",
+                     partner.lbad_received - lbads, partner.recoveries - recoveries, state));
+    end
+    counters_expected[C_HEADER_CRC] += 1;
+    counters_expected[C_LBAD] += 1;
+    counters_expected[C_LANE] += 1;
+    check_counters();
+    partner.allow_recovery = 0;
   endtask
 
   task automatic run_lost_lgood();
@@ -1846,6 +1953,8 @@ module galliwasp_tb;
     wait_u0(5us);
     exchange(3);
 
+    lane_reset_in_hibernate();
+
     step = "U3 by the partner, woken by its burst";
     partner.request_power(3);
     wait_state(5, 5us);
@@ -1894,12 +2003,12 @@ module galliwasp_tb;
     partner.ignore_lgo = 1;
     reg_write_value(COMMAND, 32'h0000_0003);
     wait_time(300ns);
-    if (partner.recoveries != power_recoveries + 6) begin
+    if (partner.recoveries != power_recoveries + 7) begin
       fail("Recovery before the pending-header period");
     end
     wait_time(1500ns);
     wait_u0(5us);
-    if (partner.recoveries != power_recoveries + 7) begin
+    if (partner.recoveries != power_recoveries + 8) begin
       fail("no Recovery after an unanswered LGO_U1");
     end
     partner.ignore_lgo = 0;
@@ -1925,9 +2034,48 @@ module galliwasp_tb;
     partner.peer_keepalive_time = 10000ns;
     partner.check_keepalive = 1;
 
-    counters_expected[C_RECOVERY] += 7;
+    counters_expected[C_RECOVERY] += 8;
     check_idle_status();
     finish();
+  endtask
+
+  // the lane clocks stay stopped until a burst from the block wakes the partner
+  task automatic lane_reset_in_hibernate();
+    realtime start;
+    logic [31:0] status;
+    int recoveries;
+    step = "lane reset with the lane clocks stopped in U2";
+    reg_write_value(U0_RECOVERY_TICKS, 32'd8000);
+    partner.recovery_time = 8us;
+    reg_write_value(COMMAND, 32'h0000_0005);
+    wait_state(4, 5us);
+    start = $realtime;
+    while (!partner.tx_hibern8 || $realtime - last_edge_rx[2] < 20 * rx_period) begin
+      cycles(10);
+      if ($realtime - start > 5us) begin
+        fail("the partner's lane clocks did not stop in U2");
+      end
+    end
+    recoveries = partner.recoveries;
+    rx_rst_n[2] = 1'b0;
+    #(20ns);
+    rx_rst_n[2] = 1'b1;
+    start = $realtime;
+    status = 0;
+    while (partner.link_state != partner.L_U0 || !partner.peer_in_u0 || status[3:0] != 4'd2) begin
+      cycles(20);
+      reg_read(STATUS, status);
+      if ($realtime - start > 8us) begin
+        fail($sformatf("link not back in U0 within one U0 recovery period (8 us) after a lane 2 reset in U2 with the lane clocks stopped: STATUS %08h, rmmi_tx_burst %b, partner in %s",
+                       status, rmmi_tx_burst, partner.state_name(partner.link_state)));
+      end
+    end
+    if (partner.recoveries != recoveries + 1) begin
+      fail($sformatf("%0d Recovery entries after a lane reset in U2, expected 1", partner.recoveries - recoveries));
+    end
+    reg_write_value(U0_RECOVERY_TICKS, 32'd1000000);
+    partner.recovery_time = 1ms;
+    exchange(2);
   endtask
 
   task automatic set_largest_skew();
@@ -2067,7 +2215,50 @@ module galliwasp_tb;
     exchange(4);
     counters_expected[C_RECOVERY] += 2;
     check_idle_status();
+
+    flagged_training_set();
+    check_idle_status();
     finish();
+  endtask
+
+  // COM in lane 0's low symbol beside a flagged symbol 4 is no MK0 inside a burst
+  task automatic flagged_training_set();
+    realtime start;
+    logic [31:0] status;
+    logic [31:0] value;
+    int recoveries;
+    step = "a training set with its identifier flagged beside COM";
+    reg_write_value(U0_RECOVERY_TICKS, 32'd30000);
+    partner.allow_recovery = 1;
+    recoveries = partner.recoveries;
+    partner.damages_sent = 0;
+    partner.training_set_error = 3;
+    reg_write_value(COMMAND, 32'h0000_0020);
+    start = $realtime;
+    status = 0;
+    while (partner.link_state != partner.L_U0 || !partner.peer_in_u0 || status[3:0] != 4'd2) begin
+      cycles(20);
+      reg_read(STATUS, status);
+      if ($realtime - start > 5us) begin
+        fail($sformatf("link not back in U0 5 us after a forced Recovery with one training set flagged in symbol 4 (U0 recovery period 30 us): STATUS %08h, partner in %s after %0d Recovery entries",
+                       status, partner.state_name(partner.link_state), partner.recoveries - recoveries));
+      end
+    end
+    if (partner.damages_sent != 1 || partner.recoveries != recoveries + 1) begin
+      fail($sformatf("%0d Recovery entries for one forced Recovery with %0d flagged training sets, expected 1 and 1",
+                     partner.recoveries - recoveries, partner.damages_sent));
+    end
+    reg_write_value(U0_RECOVERY_TICKS, 32'd1000000);
+    partner.allow_recovery = 0;
+    exchange(2);
+    counters_expected[C_RECOVERY] += 1;
+    // a flagged symbol that lane_rx keeps may be counted
+    reg_read(LANE_ERRORS, value);
+    if (value > 32'(counters_expected[C_LANE] + 1)) begin
+      fail($sformatf("LANE_ERRORS is %0d after one flagged symbol, expected at most %0d", value,
+                     counters_expected[C_LANE] + 1));
+    end
+    counters_expected[C_LANE] = int'(value);
   endtask
 
   task automatic run_cases();
@@ -2247,6 +2438,8 @@ module galliwasp_tb;
     counters_expected[C_RECOVERY] += 1;
     check_idle_status();
 
+    word_count_distances();
+
     framing_cases();
     check_idle_status();
     finish();
@@ -2265,6 +2458,41 @@ module galliwasp_tb;
     counters_expected[C_LBAD] += expected_lbads;
     counters_expected[C_LANE] += 2;
     check_counters();
+  endtask
+
+  // slips whose next set arrives further away than the three-bit counts can tell, but inside the wait limit
+  task automatic word_count_distances();
+    int fillers[2] = '{6, 14};
+    int distances[2] = '{15, 16};
+    int recoveries;
+    int lbads;
+    partner.allow_recovery = 1;
+    foreach (fillers[i]) begin
+      step = $sformatf("a lost word in an LGOOD on lane 0 with %0d filler words before the next set", fillers[i]);
+      recoveries = partner.recoveries;
+      lbads = partner.lbad_received;
+      partner.damage(LC_LGOOD, 0, 0, partner.DAMAGE_LOST_WORD, fillers[i]);
+      void'(queue_tx(0, 0));
+      void'(queue_tx(0, 0));
+      drain(20us);
+      if (partner.damages.size() != 0) begin
+        fail("the lost word was not sent");
+      end
+      check_slip("a lost word followed by filler", partner.recoveries - recoveries, partner.lbad_received - lbads, 0);
+    end
+    foreach (distances[i]) begin
+      step = $sformatf("a gained word on lane 2 with the next set %0d words later", distances[i]);
+      recoveries = partner.recoveries;
+      lbads = partner.lbad_received;
+      partner.extra_word_ahead(2, -1, distances[i]);
+      void'(queue_rx(0, 0));
+      drain(20us);
+      if (partner.ahead_word_lane >= 0) begin
+        fail("the gained word was not sent");
+      end
+      check_slip("a gained word followed by filler", partner.recoveries - recoveries, partner.lbad_received - lbads, 0);
+    end
+    partner.allow_recovery = 0;
   endtask
 
   // set faults, counted as the partner is asked for them

@@ -69,6 +69,8 @@ module ssic_partner
   int corrupt_rx_header = 0;
   int dense_lcmds = 0;
   logic [3:0] ready_force = 4'b0000;
+  int training_set_error = 0;
+  bit log_lcmds = 0;
 
   // results, read by the testbench
   int recoveries = 0;
@@ -90,6 +92,8 @@ module ssic_partner
   int lcmd_run_max = 0;
   bit [3:0] burst_starting = 4'b0000;
   int symbol_faults_sent = 0;
+  int damages_sent = 0;
+  logic [10:0] lcmds_logged[$];
 
   // scoreboard queues
   ssic_packet send_queue[$];
@@ -151,6 +155,22 @@ module ssic_partner
   } lcmd_framing_t;
   lcmd_framing_t lcmd_framing[$];
 
+  // damage to one set of the next header (class_type -1) or link command of a class and type
+  localparam int DAMAGE_LOST_WORD = 1;
+  localparam int DAMAGE_PASSING_BYTE = 2;
+  typedef struct {
+    int class_type;
+    int set;
+    int place;
+    int way;
+    int filler_after;
+    bit aim;
+  } damage_t;
+  damage_t damages[$];
+  damage_t frame_damage;
+  bit frame_damaged = 0;
+  int filler_due = 0;
+
   // receive link layer state
   logic [2:0] rx_expected = 3'd0;
   bit ignore_headers = 0;
@@ -193,6 +213,7 @@ module ssic_partner
   int frame_extra_parity = -1;
   int ahead_word_lane = -1;
   int ahead_word_lcmd = -1;
+  int ahead_word_distance = 1;
   int frame_lcmd_class = -1;
   int burst_words = 0;
   ssic_packet frame_packet;
@@ -244,6 +265,8 @@ module ssic_partner
     end
     frame.delete();
     frame_faults.delete();
+    frame_damaged = 0;
+    filler_due = 0;
     frame_is_packet = 0;
     frame_mark_set = -1;
     frame_cut_set = -1;
@@ -600,6 +623,7 @@ module ssic_partner
     frame.delete();
     frame_faults.delete();
     frame_lcmd_class = -1;
+    frame_damaged = 0;
     frame_set = 0;
     frame_mark_set = -1;
     frame_cut_set = -1;
@@ -637,6 +661,12 @@ module ssic_partner
       lcmd_entry_t entry;
       int framing;
       entry = lcmd_queue[lcmd_ready()];
+      // a keep-alive goes first until the descrambled fill of the lost word makes a copy pass its CRC-5
+      if (damages.size() > 0 && damages[0].aim && damages[0].class_type == entry.value[10:7]
+          && !fill_passes(entry.value, damages[0].place)) begin
+        push_lcmd_frame(lcmd_value(LC_LDN, 4'd0), 0);
+        return;
+      end
       lcmd_queue.delete(lcmd_ready());
       framing = 0;
       if (lcmd_framing.size() > 0 && lcmd_framing[0].class_type == entry.value[10:7]) begin
@@ -650,6 +680,7 @@ module ssic_partner
       end
       push_lcmd_frame(entry.value, entry.fault, framing);
       frame_lcmd_class = int'(entry.value[10:7]);
+      take_damage(frame_lcmd_class);
       if (trace) begin
         note($sformatf("sending %s", lcmd_name(entry.value)));
       end
@@ -681,6 +712,7 @@ module ssic_partner
       retry_sent_at[replay_index] = $realtime;
       replay_index++;
       push_packet_frame(packet, 0);
+      take_damage(-1);
       return;
     end
 
@@ -706,10 +738,81 @@ module ssic_partner
       end
       headers_sent++;
       push_packet_frame(packet, 1);
+      take_damage(-1);
       if (credits == 0) begin
         credit_wait_since = $realtime;
       end
     end
+  endfunction
+
+  function automatic void take_damage(input int class_type);
+    frame_damaged = 0;
+    if (damages.size() > 0 && damages[0].class_type == class_type) begin
+      frame_damage = damages.pop_front();
+      frame_damaged = 1;
+    end
+  endfunction
+
+  // the receiver completes a lost word with 0x00, K clear, which it descrambles to the key
+  function automatic bit fill_passes(input logic [10:0] value, input int lane);
+    logic [15:0] lfsr;
+    logic [7:0] keys[8];
+    logic [15:0] word;
+    logic [15:0] copy;
+    lfsr = tx_lfsr;
+    for (int i = 0; i < 8; i++) begin
+      keys[i] = scrambler_key(lfsr);
+    end
+    word = protect11(value);
+    copy = word;
+    copy[8 * (lane % 2) +: 8] = keys[lane + 4];
+    return copy != word && check11(copy) && copy[10:9] >= 2'd2;
+  endfunction
+
+  // a byte other than the sent one that keeps its 16-bit word passing CRC-5, in class 2 or 3 where one exists
+  function automatic logic [7:0] passing_byte(input logic [7:0] low, input logic [7:0] high, input int slot);
+    logic [15:0] word;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int value = 0; value < 256; value++) begin
+        word = slot ? {8'(value), low} : {high, 8'(value)};
+        if (word != {high, low} && check11(word) && (pass == 1 || word[10:9] >= 2'd2)) begin
+          return 8'(value);
+        end
+      end
+    end
+    fail($sformatf("no byte keeps the word %02h%02h passing CRC-5", high, low));
+    return 8'h00;
+  endfunction
+
+  function automatic void apply_damage(input int index, input symbol_t plain[8], input logic [7:0] keys[8]);
+    int symbol;
+    int lane;
+    int slot;
+    logic [7:0] value;
+    if (!frame_damaged || frame_set - 1 != frame_damage.set) begin
+      return;
+    end
+    frame_damaged = 0;
+    damages_sent++;
+    filler_due = frame_damage.filler_after;
+    if (frame_damage.way == DAMAGE_LOST_WORD) begin
+      // FLR in the low symbol and a decode error in the high one, which the lane drops as filler
+      lane = frame_damage.place;
+      ring_data[index][lane] = {8'hA7, FLR};
+      ring_ctrl[index][lane] = 2'b01;
+      ring_err[index][lane] = 2'b10;
+      return;
+    end
+    symbol = frame_damage.place;
+    lane = symbol % 4;
+    slot = symbol / 4;
+    value = passing_byte(plain[symbol & 6][7:0], plain[symbol | 1][7:0], symbol % 2);
+    if (trace) begin
+      note($sformatf("symbol %0d of set %0d sent as %02h with its error flag", symbol, frame_set - 1, value));
+    end
+    ring_data[index][lane][8*slot +: 8] = value ^ keys[symbol];
+    ring_ctrl[index][lane][slot] = 1'b0;
+    ring_err[index][lane][slot] = 1'b1;
   endfunction
 
   // next set of eight symbols, or none
@@ -807,6 +910,7 @@ module ssic_partner
     bit flagged;
     logic [7:0] key;
     logic [7:0] keys[8];
+    symbol_t plain[8];
     bit lcmd_set;
     index = int'(produced % RING);
     produced++;
@@ -868,6 +972,9 @@ module ssic_partner
           put_word(index, 1'b0, 8'h00, 8'h00, 2'b00);
           framer = wants_burst() ? F_GAP : F_OFF;
           framer_count = 1;
+        end else if (filler_due > 0) begin
+          put_word(index, 1'b1, FLR, FLR, 2'b11);
+          filler_due--;
         end else if (filler_percent > 0 && $urandom_range(0, 99) < filler_percent && frame.size() > 0) begin
           put_word(index, 1'b1, FLR, FLR, 2'b11);
         end else if (ahead_word_due()) begin
@@ -876,6 +983,7 @@ module ssic_partner
           ring_ctrl[index][ahead_word_lane] = 2'b00;
           ring_err[index][ahead_word_lane] = 2'b11;
           ahead_word_lane = -1;
+          filler_due = ahead_word_distance - 1;
         end else if (frame_extra_lane >= 0 && frame_is_packet && frame_set == 1 && frame.size() > 0) begin
           // a filler word with both symbols corrupted, which that lane can only take as data, placed on a word
           // count of the parity asked for after one plain filler word where needed
@@ -888,6 +996,7 @@ module ssic_partner
           end
         end else if (next_set(symbols, mark, lose_lane, flagged)) begin
           lcmd_set = symbols[0] == k_symbol(SLC) && symbols[3] == k_symbol(EPF);
+          plain = symbols;
           ring_burst[index] = 1'b1;
           ring_mark[index] = mark;
           for (int i = 0; i < 8; i++) begin
@@ -903,6 +1012,16 @@ module ssic_partner
             ring_err[index][lane] = flagged ? 2'b11 : 2'b00;
           end
           apply_faults(index, symbols, keys);
+          apply_damage(index, plain, keys);
+          // the TS identifier in symbol 4 arrives changed and flagged beside COM on lane 0
+          if (plain[0] == k_symbol(COM) && training_set_error > 0) begin
+            training_set_error--;
+            if (training_set_error == 0) begin
+              ring_data[index][0][15:8] = ring_data[index][0][15:8] ^ 8'h5A;
+              ring_err[index][0][1] = 1'b1;
+              damages_sent++;
+            end
+          end
           // a data word that arrives as filler, so that lane loses a word
           if (lose_lane >= 0) begin
             ring_data[index][lose_lane] = {FLR, FLR};
@@ -1399,6 +1518,9 @@ module ssic_partner
     previous_lcmd = last_lcmd_received;
     if (live) begin
       last_lcmd_received = $realtime;
+      if (log_lcmds) begin
+        lcmds_logged.push_back(value);
+      end
     end
     if (value[6:4] != 3'b000) begin
       fail($sformatf("link command %03h with nonzero bits [6:4]", value));
@@ -2067,9 +2189,22 @@ module ssic_partner
   endfunction
 
   // a corrupted filler word on one lane just ahead of the next header, or of the next link command of a class and type
-  function automatic void extra_word_ahead(input int lane, input int class_type = -1);
+  function automatic void extra_word_ahead(input int lane, input int class_type = -1, input int distance = 1);
     ahead_word_lane = lane;
     ahead_word_lcmd = class_type;
+    ahead_word_distance = distance;
+  endfunction
+
+  function automatic void damage(input int class_type, input int set, input int place, input int way,
+                                 input int filler_after = 0, input bit aim = 0);
+    damage_t entry;
+    entry.class_type = class_type;
+    entry.set = set;
+    entry.place = place;
+    entry.way = way;
+    entry.filler_after = filler_after;
+    entry.aim = aim;
+    damages.push_back(entry);
   endfunction
 
   function automatic void extra_word(input int lane, input int parity = -1);
