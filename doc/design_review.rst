@@ -10,6 +10,11 @@ Rows 11 to 14 come from a second review of the plan, rows 15 to 18 from
 a review of the frozen design, and rows 19 to 23 from a review of the release
 1.1 change to the framing rule (specification, section Framing sets on
 receive) before its RTL was written.
+Rows 24 to 30 come from a review of the five repairs of release 1.2
+(specification, section RTL freeze), which ran after their RTL and bench
+steps were written and while the layout was built.
+Rows 24, 26 and 27 hold faults found by working the cases through the
+specification and the RTL; they were not simulated, and they are open.
 Checks that need a signal inside the block cannot be bench checks, because
 the same bench runs on the netlists, so those were run once with internal
 probes outside the bench and are named as such.
@@ -288,4 +293,64 @@ probes outside the bench and are named as such.
        1.1, but the ID register read the same value.
      - low
      - ID reads 0x55C1_0002 from release 1.1 on (RTL patch, register_port).
+     - +test=registers reads ID after reset
+   * - 24
+     - Both sides agree a gear change from 3 to 2, and a lone lane or tx
+       reset arrives in the gear change before ``rmmi_tx_gear`` changes.
+       This side goes to Recovery at gear 3 while the partner completes the
+       change at gear 2, so neither receives the other's training sets and
+       both restart Recovery every U0 recovery period until a core reset.
+     - high
+     - Open. The behaviour predates release 1.2 and is outside its
+       repairs; the fix proposed is to keep a lone reset pending in the gear
+       change states and finish the agreed change.
+     - None yet (proposed: a gear change with ``rx_rst_n0`` and then
+       ``tx_rst_n`` pulsed while STATUS shows 6)
+   * - 25
+     - The lane reset row said that the MK0 of the partner's new burst
+       realigns the lane, but a lane that leaves reset after that MK0 (its
+       clock restarted by a burst under way, a reset during Recovery, or a
+       long reset) realigns only when Recovery starts again.
+     - medium
+     - The row now states the one U0 recovery period that this costs.
+     - +test=power, lane reset in U2 with the lane clocks stopped, bounds
+       the return to U0 by one U0 recovery period
+   * - 26
+     - At EB_DEPTH 24 with one lane early by 13.7 ns, a gained word on lane 0
+       followed by the next set 21 words later leaves two heads waiting when
+       the wait limit expires, which is neither a gained nor a lost word, so
+       ``deskew_error`` starts Recovery.
+     - medium
+     - Open. The timeout decision predates release 1.2; the fix proposed is
+       to drop, at the wait limit, a waiting head whose count is behind
+       another waiting head.
+     - None yet (proposed: that slip with the largest skew, expecting no
+       Recovery)
+   * - 27
+     - A lost word on lane 0 that carried a byte of DW1 and of DW2 is filled
+       with 0x00, and for one pair of line bytes in 65,025 the damaged
+       header still passes its CRC-16 and is delivered.
+     - medium
+     - No change in release 1.2: the rule keeps the CRC-16 as the judge of
+       DW0 to DW2 (specification, section Framing sets on receive), so that
+       a realignment's flagged but intact bytes do not cost a retry, and the
+       miss rate is that of the CRC-16 for a two-byte error.
+     - None
+   * - 28
+     - A lane reset was said to send the link to Recovery in every link
+       state, while a disabled link stalls its lanes.
+     - low
+     - The row now says every link state but disabled.
+     - None (document)
+   * - 29
+     - The distance bound of the word counts needs the wait limit rounded
+       down (24 cycles, not 24.5, at EB_DEPTH 12).
+     - low
+     - Section Deskew now says so.
+     - None (document)
+   * - 30
+     - Release 1.2 gives different outcomes from release 1.1 on the same
+       received stream, but ID still reads 0x55C1_0002.
+     - low
+     - Open. The repairs change no register, so ID was left as it is.
      - +test=registers reads ID after reset

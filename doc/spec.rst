@@ -168,11 +168,15 @@ link.
        every unacknowledged header is resent with its payload, and the
        credit advertisement restores the credits.
      - The rise of ``lane_reset_seen`` sends the link to Recovery in every
-       link state, which ends as after a tx reset.
+       link state but disabled, and Recovery ends as after a tx reset.
        No state waits for the lane to leave reset, because its clock can be
        stopped until this side's burst wakes the partner.
        The partner sees TS1 and enters Recovery, and the MK0 of its new burst
        realigns the deskew.
+       When lane i leaves reset after that MK0 has passed (its clock
+       restarted by a burst already under way, a reset during Recovery, or
+       one longer than the burst start), both sides start Recovery again one
+       U0 recovery period later, as in the row below.
    * - First cycle after the reset
      - A valid or request raised then is held off until the core leaves
        reset two core_clk edges later, and is then taken normally.
@@ -420,7 +424,7 @@ whose tags disagree lose the alignment and raise ``deskew_error``.
 The counts tell ahead from behind over every distance at which two heads can
 be compared.
 The last head must arrive within the wait limit, 7 x (EB_DEPTH - 5) / 2 core
-cycles, of the first, and the lane skew adds 13.7 ns, so at the gear 3 word of
+cycles rounded down, of the first, and the lane skew adds 13.7 ns, so at the gear 3 word of
 3.43 ns two compared words are at most (wait limit + 16.7 ns) / 3.43 ns places
 apart, with 3 ns allowed for the crossing.
 That is 24 places at EB_DEPTH 24 and 11 at EB_DEPTH 12, and at most EB_DEPTH
@@ -2057,71 +2061,52 @@ test, and is recorded in the run that made it.
      - A simulation assertion in link_rx stops the run when a link command
        finds the receive command queue full.
      - Design review, row 16. Synthesis does not read it.
+   * - cffbfea
+     - Release 1.1's framing change, until then a patch applied to a copy,
+       is merged into ``rtl/`` and ``tb/``.
+     - Release 1.2 is built from synthesis, so the change must be in the
+       RTL itself.
+   * - 5f975a7
+     - A lane reset counts as it rises; a flagged symbol fails a command
+       word copy or link control word; word counts of clog2(2 x EB_DEPTH +
+       1) bits; LBAD after due LGOODs; MK0 beside an error is a marker only
+       before the lane's first MK0 word.
+     - Five failures seen at the ports, each now a bench step that failed
+       before the change: the link stayed in Recovery after a lane reset
+       with the lane clocks stopped in U2; a damaged command copy that passed
+       CRC-5 was taken; a slip followed by 6 to 16 words read in the wrong
+       direction; the partner resent accepted headers after an early LBAD;
+       a training set with a bad identifier beside COM realigned lane 0.
 
-Release 1.1
------------
-
-Release 1.0 is the signed database of commit 60088b1.
-Release 1.1 adds the framing rule of section Framing sets on receive, flags
-only the repaired lane at a deskew realignment (section Deskew), and reads
-0x55C1_0002 from ID.
-It is made as an ECO on release 1.0's signed database, so release 1.0's RTL,
-bench and scripts stay as they are and ``make`` still rebuilds release 1.0.
-The RTL and bench changes are the patches in ``eco/``, which ``make`` applies
-to a copy of ``rtl/`` and ``tb/`` in the build folder.
-
-The patched copy is synthesized with release 1.0's settings.
-The patch changes the next state of 19 registers: the five framing set
-classes of link_rx (``beat_is_shp``, ``beat_is_sdp``, ``beat_is_slc``,
-``beat_is_end``, ``beat_is_edb``), ``repair_take``, ``beat_err`` and
-``held_err`` of the deskew (four bits each), and bits 0 and 1 of the register
-port's read data.
-No register is added or removed.
-Both netlists are simulated from the same random register states, and the
-ECO stops if any other register's next state differs.
-The fan-in cones of the 19 registers in the new netlist are copied into the
-routed database, except where the database already holds a net with the same
-driver that is built alike or that z3 proves equal, and the gates that no
-longer drive anything are removed.
-The new cells are placed with every other cell held, the hold repair of the
-ECO stage runs at its 15 ps target, and the touched nets are routed with
-every other wire held, then filled, extracted and timed in both modes at
-every corner.
-The router holds special wire to its spacing but not to the corner and
-end-of-line rules, so each round of the route ends with the router's check of
-the whole result.
-The nets of every violation between a routed net and another are regular in
-the next round, each with its wire, so that the router sees the rule between
-them and mends the wire where it breaks it and nowhere else; the nets of a
-violation that is found again at the same place are routed again from their
-guides.
-
-The goals of the frozen check follow from the size of the change.
+Releases
+--------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 68
 
-   * - Figure
-     - Goal
-     - Derivation
-   * - cells added
-     - 970 at most
-     - The new cones hold 371 cells, and the hold repair at 15 ps added 535
-       cells on this database before (runs/eco_hold15.rst, third job), to
-       which 10% is allowed.
-   * - cells removed
-     - 310 at most
-     - The old cones hold 310 cells, and only those that drive nothing else
-       die.
-   * - cells moved
-     - 0
-     - Every cell that stays is held in place.
-   * - cells resized
-     - 0
-     - The repair adds cells and resizes none.
-   * - nets rerouted
-     - 2,200 at most
-     - Each added cell brings its own net and changes one that was there,
-       which gives 1,940 for 970 cells, and the route also reroutes the held
-       nets that it frees beside new wire, about 250 in its first runs.
+   * - Release
+     - Commit
+     - How its database was made
+   * - 1.0
+     - 60088b1
+     - The flow from synthesis of the RTL frozen at 3ec1327 with the two
+       changes above, and the ECO stage's metal-free hold pass.
+   * - 1.1
+     - 6ce8e51
+     - The framing rule of section Framing sets on receive and the
+       realignment flags of section Deskew, with ID 0x55C1_0002, made as an
+       ECO on release 1.0's signed database by ``make eco-framing``: the
+       changed registers' cones copied in and routed with every other wire
+       held.
+   * - 1.2
+     - named in the README
+     - The flow from synthesis of ``rtl/``, which holds release 1.1's change
+       and the five repairs of section RTL freeze, and the ECO stage's
+       metal-free hold pass.
+
+Release 1.2 changes registers and their flops (wider word counts), so it is
+built anew and not made as an ECO.
+The scripts, patches and sign-off configuration of release 1.1
+(``flow/eco_framing.mk`` and the scripts it names, ``eco/``,
+``signoff/galliwasp_framing.toml``) run at commit 6ce8e51 and are outside the
+build of later commits.
