@@ -48,7 +48,10 @@ module deskew #(
   logic [3:0]           lane_ahead;
   logic                 odd_ahead;
   logic                 compare_repair;
-  logic                 single_valid;
+  logic [3:0]           count_same [4];
+  logic [3:0]           count_behind [4];
+  logic [3:0]           gained_lane;
+  logic                 valid_agree;
   logic                 single_missing;
   logic                 word_gained;
   logic                 word_missing;
@@ -156,23 +159,53 @@ module deskew #(
   assign mismatch = deskew_aligned && ((discrepancy && !compare_repair) || tag_fault);
   assign reject = !deskew_aligned && discrepancy && !compare_repair;
 
-  // once aligned, a head left alone past the wait limit is a gained word, and
-  // three heads left without the fourth lost their partner
+  // once aligned, a head left behind the others past the wait limit is a
+  // gained word, and three heads left without the fourth lost their partner
   assign waiting = !repair_pending
                 && (deskew_aligned ? |lane_valid && !all_valid
                                    : |raw_tagged_heads && !(&raw_tagged_heads));
 
   assign timeout = waiting && wait_count == WAIT_BITS'(WAIT_LIMIT);
 
-  assign single_valid = (lane_valid & (lane_valid - 4'd1)) == 4'd0;
   assign single_missing = (~lane_valid & (~lane_valid - 4'd1)) == 4'd0;
 
-  assign word_gained = deskew_aligned && timeout && !repaired && single_valid;
+  // counts of the heads that wait at the limit
+  for (genvar i = 0; i < 4; i++) begin : waiting_pair
+    for (genvar j = 0; j < 4; j++) begin : other
+      logic [COUNT_BITS-1:0] difference;
+
+      assign difference = counts[i] - counts[j];
+      assign count_same[i][j] = counts[i] == counts[j];
+      assign count_behind[i][j] = difference[COUNT_BITS-1];
+    end
+  end
+
+  // With the skew, the next set can reach some lanes before the limit and
+  // not others, so a gained word is the one waiting head that is behind all
+  // the others, and those must agree.
+  for (genvar i = 0; i < 4; i++) begin : gained
+    logic [3:0] others;
+    logic       others_agree;
+
+    assign others = lane_valid & ~(4'b0001 << i);
+    assign others_agree = (others & ~count_same[(i + 1) % 4]) == 4'd0
+                       || (others & ~count_same[(i + 2) % 4]) == 4'd0
+                       || (others & ~count_same[(i + 3) % 4]) == 4'd0
+                       || others == 4'd0;
+    assign gained_lane[i] = lane_valid[i] && (others & ~count_behind[i]) == 4'd0 && others_agree;
+  end
+
+  assign valid_agree = (lane_valid & ~count_same[0]) == 4'd0
+                    || (lane_valid & ~count_same[1]) == 4'd0
+                    || (lane_valid & ~count_same[2]) == 4'd0;
+
+  assign word_gained = deskew_aligned && timeout && !repaired && |gained_lane;
 
   assign word_missing = deskew_aligned
                      && timeout
                      && !repaired
                      && single_missing
+                     && valid_agree
                      && (tagged_heads == lane_valid || tagged_heads == 4'd0);
 
   assign timeout_error = timeout && !word_gained && !word_missing;
@@ -196,9 +229,9 @@ module deskew #(
         repair_flip <= odd_lane & {4{tags[0]}};
         repair_start <= tags[0];
       end else if (word_gained) begin
-        repair_take <= lane_valid;
+        repair_take <= gained_lane;
         repair_fill <= 4'b0000;
-        repair_flip <= tagged_heads;
+        repair_flip <= tagged_heads & gained_lane;
         repair_start <= 1'b0;
       end else if (word_missing) begin
         repair_take <= lane_valid;

@@ -1,5 +1,5 @@
 module galliwasp #(
-  parameter int EB_DEPTH = 24
+  parameter int EB_DEPTH = 20
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -439,7 +439,7 @@ module galliwasp_loop_tb;
     reg_write = 1'b0;
     reg_addr = 8'h00;
     do @(posedge core_clk); while (!reg_ack);
-    if (reg_rdata !== 32'h55C1_0001) begin
+    if (reg_rdata !== 32'h55C1_0002) begin
       $display("ERROR: ID 0x%08h in the first access after core reset", reg_rdata);
       errors++;
     end

@@ -577,22 +577,47 @@ module link_state_tb;
     pulse(rx_ts2);
     recover("TS2 after a link command");
 
+    // a lane reset counts as it rises, and Recovery goes on while the lane is
+    // still in reset
     @(negedge clk);
     lane_reset_seen = 4'b0100;
     wait_code(CODE_RECOVERY, 20, "lane reset");
     recovery_entries++;
+    wait_code(CODE_U0, 2000, "lane reset held, back to U0");
+    repeat (50) @(posedge clk);
+    expect_code(CODE_U0, "lane reset held");
+    @(negedge clk);
+    lane_reset_seen = 4'b0000;
     repeat (20) @(posedge clk);
-    repeat (100) begin
-      @(posedge clk);
-      if (lane_command == BURST || scrambler_reseed_req || dut.state != dut.RECOVERY_STALL) begin
-        $display("ERROR: new burst started while a lane flushes");
+    expect_code(CODE_U0, "lane reset released");
+
+    // a lane reset in U2 with the partner's burst ended, so the lane clocks are
+    // stopped and the lane stays in reset until this side bursts
+    power_request(2'd2);
+    pulse(rx_lau);
+    wait_code(CODE_U2, 300, "U2 before a lane reset");
+    pm_sent.delete();
+    @(negedge clk);
+    rx_lane_burst = 4'h0;
+    repeat (20) @(negedge clk);
+    lane_reset_seen = 4'b0100;
+    wait_code(CODE_RECOVERY, 20, "lane reset in U2");
+    recovery_entries++;
+    begin
+      int waited = 0;
+      while (lane_command != BURST && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (lane_command != BURST) begin
+        $display("ERROR: no burst while a lane with a stopped clock is in reset");
         errors++;
-        break;
       end
     end
     @(negedge clk);
     lane_reset_seen = 4'b0000;
-    wait_code(CODE_U0, 2000, "lane reset, back to U0");
+    rx_lane_burst = 4'hF;
+    wait_code(CODE_U0, 2000, "lane reset in U2, back to U0");
 
     @(negedge clk);
     tx_reset_seen = 1'b1;

@@ -147,7 +147,7 @@ module register_port_tb;
     repeat (4) @(posedge clk);
 
     // reset values
-    expect_read(8'h00, 32'h55C1_0001);
+    expect_read(8'h00, 32'h55C1_0002);
     expect_read(8'h04, 32'h0000_000F);
     expect_read(8'h08, 32'd0);
     expect_read(8'h0C, {14'd0, 1'b0, 1'b1, 3'd3, 3'd4, 4'b1010, 2'd2, 4'd5});
@@ -186,7 +186,7 @@ module register_port_tb;
     write(8'h00, 32'hFFFF_FFFF);
     write(8'h0C, 32'hFFFF_FFFF);
     write(8'h30, 32'hFFFF_FFFF);
-    expect_read(8'h00, 32'h55C1_0001);
+    expect_read(8'h00, 32'h55C1_0002);
     expect_read(8'h30, 32'd0);
     expect_read(8'hFC, 32'd0);
     expect_read(8'h60, 32'd0);
@@ -278,7 +278,7 @@ module register_port_tb;
       @(posedge clk);
       if (reg_ack) begin
         acks++;
-        if (reg_rdata !== 32'h55C1_0001) begin
+        if (reg_rdata !== 32'h55C1_0002) begin
           $display("ERROR: held read gave 0x%08h", reg_rdata);
           errors++;
         end

@@ -4,6 +4,7 @@ module eb_tb #(
 );
 
   localparam int POINTER_BITS = $clog2(2 * EB_DEPTH);
+  localparam int WORD_BITS = $clog2(2 * EB_DEPTH + 1) + 21;
 
   logic write_clk = 0;
   logic core_clk = 0;
@@ -17,9 +18,9 @@ module eb_tb #(
   logic        write_reset_n;
   logic        read_reset_n;
   logic        write_valid;
-  logic [23:0] write_word;
+  logic [WORD_BITS-1:0] write_word;
   logic        read_valid;
-  logic [23:0] read_word;
+  logic [WORD_BITS-1:0] read_word;
   logic        read_take;
   logic        read_flushing;
   logic        lane_burst;
@@ -28,7 +29,7 @@ module eb_tb #(
   reset_sync write_reset (.clk(write_clk), .reset_n_in(write_reset_port_n), .test_mode(1'b0), .reset_n(write_reset_n));
   reset_sync core_reset (.clk(core_clk), .reset_n_in(core_reset_port_n), .test_mode(1'b0), .reset_n(read_reset_n));
 
-  elastic_buffer #(.EB_DEPTH(EB_DEPTH)) dut (
+  elastic_buffer #(.EB_DEPTH(EB_DEPTH), .WORD_BITS(WORD_BITS)) dut (
     .write_clk(write_clk),
     .write_reset_n(write_reset_n),
     .write_valid(write_valid),
@@ -57,8 +58,8 @@ module eb_tb #(
   bit checking = 0;
 
   // writer: a counter over the whole word, one word a cycle
-  logic [23:0] counter = 0;
-  logic [23:0] expected [$];
+  logic [WORD_BITS-1:0] counter = 0;
+  logic [WORD_BITS-1:0] expected [$];
 
   assign write_word = counter;
 

@@ -281,11 +281,15 @@ module lanes_tb;
   end
 
   // receive side
-  logic        lane_valid [4];
-  logic [23:0] lane_word [4];
-  logic [3:0]  lane_burst_word;
-  logic [3:0]  head_valid;
-  logic [95:0] head_word;
+  localparam int EB_DEPTH = 16;
+  localparam int COUNT_BITS = $clog2(2 * EB_DEPTH + 1);
+  localparam int WORD_BITS = COUNT_BITS + 21;
+
+  logic                   lane_valid [4];
+  logic [WORD_BITS-1:0]   lane_word [4];
+  logic [3:0]             lane_burst_word;
+  logic [3:0]             head_valid;
+  logic [4*WORD_BITS-1:0] head_word;
   logic [3:0]  head_take;
   logic [3:0]  lane_flushing;
   logic [3:0]  rx_lane_burst;
@@ -307,7 +311,9 @@ module lanes_tb;
   for (genvar i = 0; i < 4; i++) begin : lane
     reset_sync rx_reset (.clk(rx_wclk[i]), .reset_n_in(rx_reset_port_n[i]), .test_mode(1'b0), .reset_n(rx_reset_n[i]));
 
-    lane_rx front (
+    lane_rx #(
+      .COUNT_BITS(COUNT_BITS)
+    ) front (
       .clk(rx_wclk[i]),
       .reset_n(rx_reset_n[i]),
       .rmmi_rx_data(rmmi_rx_data[i]),
@@ -319,7 +325,10 @@ module lanes_tb;
       .word_burst(lane_burst_word[i])
     );
 
-    elastic_buffer buffer (
+    elastic_buffer #(
+      .EB_DEPTH(EB_DEPTH),
+      .WORD_BITS(WORD_BITS)
+    ) buffer (
       .write_clk(rx_wclk[i]),
       .write_reset_n(rx_reset_n[i]),
       .write_valid(lane_valid[i]),
@@ -328,7 +337,7 @@ module lanes_tb;
       .read_clk(rx_region_clk),
       .read_reset_n(core_reset_n),
       .read_valid(head_valid[i]),
-      .read_word(head_word[24*i+23:24*i]),
+      .read_word(head_word[WORD_BITS*i+WORD_BITS-1:WORD_BITS*i]),
       .read_take(head_take[i]),
       .read_flushing(lane_flushing[i]),
       .core_clk(core_clk),
@@ -337,7 +346,10 @@ module lanes_tb;
     );
   end
 
-  deskew deskew (
+  deskew #(
+    .EB_DEPTH(EB_DEPTH),
+    .COUNT_BITS(COUNT_BITS)
+  ) deskew (
     .clk(rx_region_clk),
     .reset_n(core_reset_n),
     .lane_valid(head_valid),
@@ -524,8 +536,8 @@ module lanes_tb;
     end
   end
 
-  // a realignment flags every symbol of one set, and after a lost word the
-  // symbol of lane 1 in that set is not compared
+  // a realignment flags the two symbols of lane 1 in one set, and after a lost
+  // word their data is not compared
   task automatic check_beats(input string what, input int flagged_beats = 0, input bit word_lost = 0);
     int flagged;
     flagged = 0;
@@ -536,7 +548,7 @@ module lanes_tb;
       err = received[j][39:36];
       mask = (err != 4'b0000 && word_lost) ? 36'hD_FFFF_00FF : '1;
       if (err != 4'b0000) flagged++;
-      if (err != 4'b0000 && err != 4'b1111) fail($sformatf("%s: beat %0d error flags %b", what, j, err));
+      if (err != 4'b0000 && err != 4'b0010) fail($sformatf("%s: beat %0d error flags %b", what, j, err));
       if ((received[j][35:0] & mask) !== (expected_beats[j] & mask)) fail($sformatf("%s: beat %0d %h expected %h", what, j, received[j][35:0], expected_beats[j]));
     end
     if (flagged != flagged_beats) fail($sformatf("%s: %0d beats with error flags, expected %0d", what, flagged, flagged_beats));
@@ -544,14 +556,16 @@ module lanes_tb;
     expected_beats.delete();
   endtask
 
-  // no transfer once a core reset edge has passed, nor in the first cycle after it
+  // no transfer once a core reset edge has passed, nor in the first cycle after
+  // it, apart from the beats that the scrambler takes and drops while the
+  // transmit FIFO flushes
   logic core_reset_last_n;
   bit   powered = 0;
 
   always @(posedge core_clk) begin
     core_reset_last_n <= core_reset_n;
     if (core_reset_n) powered = 1;
-    if (powered && !core_reset_last_n && (tx_beat_ready || rx_beat_valid)) fail("transfer during core reset");
+    if (powered && !core_reset_last_n && ((tx_beat_ready && fifo_running) || rx_beat_valid)) fail("transfer during core reset");
   end
 
   // sustained rate: lane 0 words while beats wait

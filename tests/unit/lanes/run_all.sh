@@ -8,11 +8,16 @@ export LANES_BUILD=$build
 
 rm -rf $build/eb_tb_*
 $here/run.sh wrappers_tb > /dev/null
+
+# a pipe would hide the exit status of run.sh, so its output is kept and shown
+# whole only when the bench fails
 for depth in 12 16 20 24; do
-  $here/run.sh eb_tb -GEB_DEPTH=$depth | grep "^EB_DEPTH"
+  $here/run.sh eb_tb -GEB_DEPTH=$depth > $build/eb_tb.out || { cat $build/eb_tb.out; exit 1; }
+  grep "^EB_DEPTH" $build/eb_tb.out
   mv $build/eb_tb $build/eb_tb_$depth
 done
-$here/run.sh lanes_tb | grep "^sustained\|^regions\|^repairs"
+$here/run.sh lanes_tb > $build/lanes_tb.out || { cat $build/lanes_tb.out; exit 1; }
+grep "^sustained\|^regions\|^repairs" $build/lanes_tb.out
 
 # four-state start from reset
 out=$build/xcheck_tb

@@ -117,11 +117,15 @@ module xcheck_tb;
     .rmmi_tx_hibern8(rmmi_tx_hibern8)
   );
 
-  logic        lane_valid;
-  logic [23:0] lane_word;
-  logic        lane_burst_word;
-  logic [3:0]  head_valid;
-  logic [95:0] head_word;
+  localparam int EB_DEPTH = 16;
+  localparam int COUNT_BITS = $clog2(2 * EB_DEPTH + 1);
+  localparam int WORD_BITS = COUNT_BITS + 21;
+
+  logic                   lane_valid;
+  logic [WORD_BITS-1:0]   lane_word;
+  logic                   lane_burst_word;
+  logic [3:0]             head_valid;
+  logic [4*WORD_BITS-1:0] head_word;
   logic [3:0]  head_take;
   logic [3:0]  lane_flushing;
   logic [3:0]  rx_lane_burst;
@@ -140,7 +144,9 @@ module xcheck_tb;
   logic [3:0]  rx_beat_err;
   logic        rx_beat_start;
 
-  lane_rx front (
+  lane_rx #(
+    .COUNT_BITS(COUNT_BITS)
+  ) front (
     .clk(rx_wclk),
     .reset_n(rx_reset_n),
     .rmmi_rx_data(16'd0),
@@ -154,7 +160,10 @@ module xcheck_tb;
 
   genvar i;
   for (i = 0; i < 4; i = i + 1) begin : lane
-    elastic_buffer buffer (
+    elastic_buffer #(
+      .EB_DEPTH(EB_DEPTH),
+      .WORD_BITS(WORD_BITS)
+    ) buffer (
       .write_clk(rx_wclk),
       .write_reset_n(rx_reset_n),
       .write_valid(lane_valid),
@@ -163,7 +172,7 @@ module xcheck_tb;
       .read_clk(core_clk),
       .read_reset_n(core_reset_n),
       .read_valid(head_valid[i]),
-      .read_word(head_word[24*i+23:24*i]),
+      .read_word(head_word[WORD_BITS*i+WORD_BITS-1:WORD_BITS*i]),
       .read_take(head_take[i]),
       .read_flushing(lane_flushing[i]),
       .core_clk(core_clk),
@@ -172,7 +181,10 @@ module xcheck_tb;
     );
   end
 
-  deskew deskew (
+  deskew #(
+    .EB_DEPTH(EB_DEPTH),
+    .COUNT_BITS(COUNT_BITS)
+  ) deskew (
     .clk(core_clk),
     .reset_n(core_reset_n),
     .lane_valid(head_valid),
