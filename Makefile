@@ -21,11 +21,12 @@ include flow/eco.mk
 # the variant that signoff/galliwasp.toml reads (SIGNED_VARIANT, flow/flow.mk), made by the ECO stage
 # from the base variant
 .PHONY: eco-signed
-# It is the metal-free pass with a hold target of 1 ps: the routed pass's detailed route on this database
-# ended with 89 violations after 64 iterations (runs/eco_hold15.rst), and a port buffer's swap leaves
-# 1.9 ps at the fast corner on the tightest scan input.
+# It is the metal-free pass, because the routed pass's detailed route did not converge on a routed
+# database of this flow (runs/eco_hold15.rst). Its hold target is 0.5 ps: the tightest path is a scan
+# input whose port buffer is already RVT after the swap, which leaves 0.92 ps at the fast corner with no
+# further metal-free move, and the stage's timing equalled the sign-off's within 0.1 ps (runs/release_1_0.rst).
 eco-signed:
-	$(MAKE) --no-print-directory eco ECO_SOURCE_VARIANT=base ECO_VARIANT=$(SIGNED_VARIANT) ECO_KIND=swap ECO_HOLD_TARGET=1
+	$(MAKE) --no-print-directory eco ECO_SOURCE_VARIANT=base ECO_VARIANT=$(SIGNED_VARIANT) ECO_KIND=swap ECO_HOLD_TARGET=0.5
 
 include flow/clock_plan.mk
 include tests/scan/scan.mk
