@@ -321,11 +321,12 @@ probes outside the bench and are named as such.
        the wait limit expires, which is neither a gained nor a lost word, so
        ``deskew_error`` starts Recovery.
      - medium
-     - Open. The timeout decision predates release 1.2; the fix proposed is
-       to drop, at the wait limit, a waiting head whose count is behind
-       another waiting head.
-     - None yet (proposed: that slip with the largest skew, expecting no
-       Recovery)
+     - At the wait limit the deskew drops the one waiting head whose count
+       is behind every other waiting head, where those others agree, and a
+       lost word needs three agreeing heads (section Deskew).
+     - +test=review, a gained word on lane 0 with the largest skew and the
+       next set 10 to 19 words later, which failed at 11 words (EB_DEPTH
+       20) and 16 words (EB_DEPTH 24) before the change
    * - 27
      - A lost word on lane 0 that carried a byte of DW1 and of DW2 is filled
        with 0x00, and for one pair of line bytes in 65,025 the damaged

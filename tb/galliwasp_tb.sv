@@ -2216,9 +2216,33 @@ module galliwasp_tb;
     counters_expected[C_RECOVERY] += 2;
     check_idle_status();
 
+    gained_word_at_wait_limit();
+
     flagged_training_set();
     check_idle_status();
     finish();
+  endtask
+
+  // Lane 0 is four words ahead of lane 1, so at these distances the next set reaches some lanes before the wait limit
+  // and the rest after it, and two or three heads wait behind the gained word (11 to 14 words at EB_DEPTH 20, 16 to 18
+  // at EB_DEPTH 24).
+  task automatic gained_word_at_wait_limit();
+    int recoveries;
+    int lbads;
+    partner.allow_recovery = 1;
+    for (int distance = 10; distance <= 19; distance++) begin
+      step = $sformatf("a gained word on lane 0 with the largest skew and the next set %0d words later", distance);
+      recoveries = partner.recoveries;
+      lbads = partner.lbad_received;
+      partner.extra_word_ahead(0, -1, distance);
+      void'(queue_rx(0, 0));
+      drain(20us);
+      if (partner.ahead_word_lane >= 0) begin
+        fail("the gained word was not sent");
+      end
+      check_slip("a gained word at the wait limit", partner.recoveries - recoveries, partner.lbad_received - lbads, 0);
+    end
+    partner.allow_recovery = 0;
   endtask
 
   // COM in lane 0's low symbol beside a flagged symbol 4 is no MK0 inside a burst
