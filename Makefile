@@ -26,7 +26,7 @@ include flow/eco.mk
 # input whose port buffer is already RVT after the swap, which leaves 0.92 ps at the fast corner with no
 # further metal-free move, and the stage's timing equalled the sign-off's within 0.1 ps (runs/release_1_0.rst).
 eco-signed:
-	$(MAKE) --no-print-directory eco ECO_SOURCE_VARIANT=base ECO_VARIANT=$(SIGNED_VARIANT) ECO_KIND=swap ECO_HOLD_TARGET=0.5
+	$(MAKE) --no-print-directory eco ECO_SOURCE_VARIANT=base ECO_VARIANT=$(SIGNED_VARIANT) ECO_KIND=swap ECO_HOLD_TARGET=$(SIGNED_HOLD_TARGET)
 
 include flow/clock_plan.mk
 include tests/scan/scan.mk

@@ -3,11 +3,11 @@ ECO_VARIANT ?= eco
 ECO_CORES := 8
 # route: hold buffers, incremental route and fill (flow/eco.tcl); swap: a metal-free pass that swaps the
 # cells on short hold paths to their RVT twins, one corner a session (flow/eco_swap.tcl). The signed
-# variant is the metal-free pass at 1 ps (eco-signed in the Makefile), so that every make that reads it,
-# views and drc among them, finds it current.
+# variant is the metal-free pass at SIGNED_HOLD_TARGET (eco-signed in the Makefile), so that every make
+# that reads it, views and drc among them, finds it current.
 ifeq ($(ECO_VARIANT),$(SIGNED_VARIANT))
 ECO_KIND ?= swap
-ECO_HOLD_TARGET ?= 1
+ECO_HOLD_TARGET ?= $(SIGNED_HOLD_TARGET)
 endif
 ECO_KIND ?= route
 

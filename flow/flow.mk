@@ -5,6 +5,8 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(FLOW_VARIANT)
 # the signed database, which signoff/galliwasp.toml reads: the ECO stage's result from the base variant
 SIGNED_VARIANT := eco
 SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/galliwasp/$(SIGNED_VARIANT)
+# hold target of the ECO stage's metal-free pass that makes it, in ps (reason at eco-signed in the Makefile)
+SIGNED_HOLD_TARGET := 0.5
 FLOW_CORES := 4
 ROUTE_CORES := 12
 
