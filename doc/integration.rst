@@ -10,29 +10,20 @@ with twelve register file macros inside.
 Its ports and registers are specified in the interface specification, and its
 design, timing targets and floorplan in the specification.
 
-Release 1.1 (commit 6ce8e51) is the current release. It is release 1.0 with
-one functional change made as an ECO on release 1.0's signed database
-(specification, section Release 1.1): the ports, pins, pin order, outline,
-clock tree and the placement of every kept cell are release 1.0's, as the
-sign-off's frozen check of release 1.1 confirmed. Its views are built by
-``make views`` from its signed database (section Release 1.1 views).
-Other figures in these notes come from the release run of release 1.0
-(commit 60088b1), whose signed database passed the whole sign-off in both
-modes at every corner, and from the views that ``make views`` built from it;
-where release 1.1 differs, section Release 1.1 views says so.
+Release 1.2 is the current release, built from synthesis; the README names
+its commit. Its ports, pins, pin order, outline and scan ports are those of
+releases 1.0 and 1.1. The figures in these notes come from its release run
+(section Release views) unless a section names another run.
 
 Views
 -----
 
 ``make views`` writes every view into ``build/views`` from one routed database
 and the sign-off's extraction of it.
-The database is ``VIEWS_SOURCE/6_final.odb`` (by default release 1.1's
-signed database, the variant ``framing``) and the parasitics are
-``VIEWS_SPEF_DIR/{SS,TT,FF}.spef`` (by default those of release 1.1's last
-sign-off, ``build/signoff/galliwasp-framing/parasitics``).
-Release 1.0's views were made with ``VIEWS_SOURCE`` set to its signed
-database (the variant ``eco``) and its sign-off's parasitics, right after the
-release run's sign-off had extracted that database.
+The database is ``VIEWS_SOURCE/6_final.odb`` (by default the signed
+database, the variant ``eco``) and the parasitics are
+``VIEWS_SPEF_DIR/{SS,TT,FF}.spef`` (by default those of the last sign-off,
+``build/signoff/galliwasp/parasitics``).
 
 .. list-table::
    :header-rows: 1
@@ -73,18 +64,17 @@ release run's sign-off had extracted that database.
 ``make views-check`` compares the abstract with the database and times each
 model in a wrapper against the flat block (section Checks of the views).
 
-Release 1.1 views
------------------
+Release views
+-------------
 
 ``make views views-check views-selftest`` built every view of the table
-above from release 1.1's signed database and the parasitics of its sign-off
-(``SIGNOFF PASS galliwasp-framing``), and both checks and the self-test
-passed.
+above from release 1.2's signed database and the parasitics of its sign-off
+(``SIGNOFF PASS galliwasp``), and both checks and the self-test passed.
 The abstract matched the database in size and in all 626 pins, with 339
 signal pins on the east M4, 180 on the west M4, 77 on the north M5 and 28 on
 the south M5, 14 ``VDD`` and 15 ``VSS`` M9 straps each inside its pin, and
-every layer from M1 to M9 covered: the same pins and straps as release 1.0's,
-since the ECO kept them.
+every layer from M1 to M9 covered.
+The pins, their order and the outline are those of releases 1.0 and 1.1.
 The models differed from the block as follows (model slack less block slack,
 positive where the model is optimistic).
 
@@ -97,42 +87,40 @@ positive where the model is optimistic).
      - Setup, scan ports
      - Hold, scan ports
    * - ``func`` SS
-     - -1.7 to +8.1 ps
-     - -50.4 to +3.2 ps
-     - -0.9 to +15.1 ps
-     - -59.2 to +2.2 ps
+     - -1.8 to +7.9 ps
+     - -50.1 to +3.4 ps
+     - -3.4 to +14.4 ps
+     - -58.0 to +4.1 ps
    * - ``func`` TT
-     - -0.3 to +6.4 ps
-     - -35.6 to +1.3 ps
-     - -1.8 to +15.5 ps
-     - -45.6 to +2.8 ps
+     - -0.5 to +5.8 ps
+     - -36.7 to +1.4 ps
+     - -3.4 to +14.4 ps
+     - -45.8 to +4.1 ps
    * - ``func`` FF
-     - 0.0 to +5.8 ps
-     - -26.8 to +0.8 ps
-     - -2.4 to +15.3 ps
-     - -37.3 to +3.0 ps
+     - 0.0 to +5.1 ps
+     - -28.6 to +1.1 ps
+     - -3.2 to +14.4 ps
+     - -38.4 to +3.8 ps
    * - ``shift`` SS
-     - -1.7 to +8.0 ps
-     - -50.4 to +3.3 ps
-     - -0.9 to +15.1 ps
-     - -59.2 to +2.2 ps
+     - -1.8 to +7.9 ps
+     - -50.1 to +3.4 ps
+     - -3.4 to +14.4 ps
+     - -58.0 to +4.1 ps
    * - ``shift`` FF
-     - 0.0 to +5.8 ps
-     - -26.8 to +0.8 ps
-     - -2.4 to +15.3 ps
-     - -37.3 to +3.0 ps
+     - 0.0 to +5.1 ps
+     - -28.6 to +1.1 ps
+     - -3.2 to +14.4 ps
+     - -38.4 to +3.8 ps
 
-What changed at the boundary from release 1.0, in release 1.1's sign-off:
-setup slack +22.3 ps (func, slow corner, ``up_rxd_tready`` into
-upstream_rx; 23.1 in release 1.0), hold slack +13.6 ps (fast corner, inside
-the block), IR drop 1.51% and 1.21% and power 103.3 mW (estimates), and the
-clock plan of ``galliwasp_clock_plan.rpt``: core_clk 300.6 ps of insertion
-and 42.8 ps of skew, tx_wclk 198.2 ps and 21.6 ps, rx_wclk at most 156.0 ps
-and 11.8 ps. The port timing budgets, resets and scan chains are release
-1.0's. What the ports show for received framing sets with one symbol out of
-place is in the interface specification (section Received framing); ID reads
-0x55C1_0002, and a deskew realignment flags only the two symbols of the
-repaired lane, which count in LANE_ERRORS.
+At the boundary, release 1.2's sign-off reads setup slack of +16.9 ps (func,
+slow corner, ``up_rxd_tready`` into upstream_rx) and hold slack of +0.9 ps
+(fast corner, ``scan_in[6]`` into the first flop of its chain), IR drop of
+1.48% and 1.21% and power of 103.4 mW (estimates).
+The elastic buffers are 20 words deep, so the scan chains are shorter than
+in releases 1.0 and 1.1 (section Test mode and scan).
+What the ports show for received framing sets and flagged symbols is in
+the interface specification (section Received framing).
+ID reads 0x55C1_0002, as in release 1.1.
 
 Pins
 ----
@@ -193,7 +181,7 @@ the M1 and M2 rails.
 
 The block's static IR-drop budget is 3% of the supply on each rail (18.9 mV
 at 0.63 V), counted from its M9 pins.
-The release run measured 1.51% on ``VDD`` and 1.21% on ``VSS`` (estimate)
+The release run measured 1.48% on ``VDD`` and 1.21% on ``VSS`` (estimate)
 with every M9 strap fed along its whole length, taking the
 workload's power and 2.0 mW for each 128x64 macro and 1.2 mW for each 64x64
 macro.
@@ -203,7 +191,7 @@ from above, not only at its ends.
 Drops in a hierarchy add, so the chip's own drop up to the M9 pins must fit
 in what its limit leaves after the block's share.
 In the release run's power report (typical corner, on the workload) the
-twelve register file instances account for 63.5 mW of the block's 103.2 mW
+twelve register file instances account for 63.5 mW of the block's 103.4 mW
 (estimate).
 
 Clocks
@@ -252,17 +240,17 @@ upstream and register port budgets.
      - Mean arrival TT
      - Mean arrival FF
    * - ``core_clk``
-     - 256.1 ps
-     - 193.3 ps
-     - 158.1 ps
+     - 256.7 ps
+     - 193.9 ps
+     - 158.7 ps
    * - ``tx_wclk``
-     - 172.8 ps
-     - 129.3 ps
-     - 100.8 ps
+     - 162.4 ps
+     - 120.2 ps
+     - 94.3 ps
    * - ``rx_wclk0`` to ``rx_wclk3``
-     - 125.5 to 138.4 ps
-     - 95.7 to 105.2 ps
-     - 78.7 to 86.7 ps
+     - 133.4 to 141.1 ps
+     - 101.2 to 107.2 ps
+     - 83.1 to 88.5 ps
 
 Each is the mid-point of the early and late arrival at the register nearest
 the mean, which the release views' stand-alone SDCs of ``func`` give at each
@@ -282,38 +270,38 @@ slow corner, on the sign-off's extraction) gives the tree inside the block.
      - Insertion
      - Skew
    * - ``core_clk`` RX region (gated)
-     - 1,197
-     - 285.0 ps
-     - 14.6 ps
+     - 1,200
+     - 285.2 ps
+     - 15.6 ps
    * - ``core_clk`` TX region (gated)
      - 1,395
-     - 288.8 ps
-     - 17.1 ps
+     - 286.0 ps
+     - 13.9 ps
    * - ``core_clk`` BUF region (gated, with the 24 macro clock pins)
      - 1,950
-     - 300.9 ps
-     - 42.8 ps
+     - 307.3 ps
+     - 48.4 ps
    * - ``core_clk`` SM region (ungated)
-     - 718
-     - 294.8 ps
-     - 16.2 ps
+     - 722
+     - 295.2 ps
+     - 16.5 ps
    * - ``core_clk``, all
-     - 5,260
-     - 300.9 ps
-     - 42.8 ps
+     - 5,267
+     - 307.3 ps
+     - 48.4 ps
    * - ``tx_wclk``, all (ungated branch and four lane gates)
      - 132
-     - 198.1 ps
-     - 21.5 ps
+     - 187.3 ps
+     - 18.5 ps
    * - ``rx_wclk0`` to ``rx_wclk3``
-     - 666 each
-     - 138.5 to 155.7 ps
-     - 5.7 to 11.8 ps
+     - 636 each
+     - 147.9 to 159.2 ps
+     - 7.2 to 12.5 ps
 
-4,542 of the 5,260 core_clk flops (86.3%) sit behind a regional gate.
+4,545 of the 5,267 core_clk flops (86.3%) sit behind a regional gate.
 Each gate's enable pin, the four lane gates' included, meets setup against
-its own gate's clock, by at least 264.0 ps on the regional gates and
-2,757 ps on the lane gates, and hold by at least 295.7 ps.
+its own gate's clock, by at least 156.6 ps on the regional gates and
+2,812 ps on the lane gates, and hold by at least 269.0 ps.
 The four lane gates share one enable net (``tx_fifo.lane_enable``), so the
 lanes are gated together.
 
@@ -325,7 +313,7 @@ Each clock has its own active-low reset (``core_rst_n``, ``tx_rst_n``,
 a two-stage synchronizer, so a domain leaves reset on the second edge of its
 own clock after the release.
 Each reset must reach its synchronizers within 1.0 ns of the pin, which the
-block meets with about 960 ps to spare at the slow corner.
+block meets with about 980 ps to spare at the slow corner.
 
 At power-up every reset must be held for at least 16 cycles of the slowest
 clock (55 ns at gear 3) with all clocks running, so that the synchronizers
@@ -414,10 +402,10 @@ An output delay is the budget less the late arrival, for setup and for hold,
 because for setup sign-off credits the clock path that the output's register
 shares with the reference register, which takes back nearly all of the
 spread between early and late.
-At the slow corner in ``func`` the core_clk reference arrives 233.9 ps early
-and 278.4 ps late in the release views, so an upstream input reads 678.4 ps
-(-max) and 233.9 ps (-min), and an upstream output 171.6 ps (-max) and
--278.4 ps (-min).
+At the slow corner in ``func`` the core_clk reference arrives 234.1 ps early
+and 279.3 ps late in the release views, so an upstream input reads 679.3 ps
+(-max) and 234.1 ps (-min), and an upstream output 170.7 ps (-max) and
+-279.3 ps (-min).
 
 Timing models
 -------------
@@ -475,37 +463,37 @@ because the scan flops have only an inverting output.
      - Flops
    * - ``scan_in[0]`` to ``scan_out[0]``
      - ``core_clk``
-     - 651
+     - 652
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``core_clk``
      - 665
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``core_clk``
-     - 655
+     - 657
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``core_clk``
      - 662
    * - ``scan_in[4]`` to ``scan_out[4]``
      - ``core_clk``
-     - 657
+     - 656
    * - ``scan_in[5]`` to ``scan_out[5]``
      - ``core_clk``
-     - 659
+     - 667
    * - ``scan_in[6]`` to ``scan_out[6]``
      - ``core_clk``
-     - 657
+     - 653
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``core_clk``
-     - 652
+     - 653
    * - ``scan_in[8]`` to ``scan_out[8]``
      - ``tx_wclk``
      - 130
    * - ``scan_in[9+i]`` to ``scan_out[9+i]``
      - ``rx_wclk`` i
-     - 664 each
+     - 634 each
 
 The chain lengths are those of the release run.
-The longest chain, 665 flops, shifts in 6.65 us at 100 MHz.
+The longest chain, 667 flops, shifts in 6.67 us at 100 MHz.
 Scan capture is not a separately timed mode.
 
 Register file macros
@@ -542,60 +530,13 @@ A port whose worst setup path is bounded by ``set_max_delay`` is listed but
 not compared, because a model cannot carry a bound that ignores the clock
 latency.
 
-On the release views both checks passed.
-The abstract matched the database in size and in all 626 pins, with 14
-``VDD`` and 15 ``VSS`` M9 straps each inside its pin and every layer from M1
-to M9 covered.
-The models differed from the block as follows (model slack less block slack,
-positive where the model is optimistic).
+The results on the release views are in section Release views.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Model
-     - Setup, data ports
-     - Hold, data ports
-     - Setup, scan ports
-     - Hold, scan ports
-   * - ``func`` SS
-     - -1.7 to +8.1 ps
-     - -49.5 to +3.2 ps
-     - -2.1 to +15.2 ps
-     - -58.3 to +3.1 ps
-   * - ``func`` TT
-     - -0.3 to +6.4 ps
-     - -35.6 to +1.3 ps
-     - -2.8 to +15.4 ps
-     - -45.6 to +3.8 ps
-   * - ``func`` FF
-     - 0.0 to +5.8 ps
-     - -29.1 to +0.7 ps
-     - -3.2 to +15.4 ps
-     - -39.6 to +3.7 ps
-   * - ``shift`` SS
-     - -1.7 to +8.1 ps
-     - -49.5 to +3.2 ps
-     - -2.1 to +15.2 ps
-     - -58.3 to +3.1 ps
-   * - ``shift`` FF
-     - 0.0 to +5.9 ps
-     - -29.1 to +0.7 ps
-     - -3.2 to +15.4 ps
-     - -39.6 to +3.7 ps
-
-The first build of the release views wrote the models with the BUFx4 driver
-still on the data inputs, and the model check failed at the slow corner on
-``up_rxd_tready``, whose hold the model read 12.4 ps more optimistic than the
-block (10 ps allowed) and its setup 11.5 ps more pessimistic: the driver's
-delay into that input's load was in the model's arcs, and the wrapper's
-driver added it again. With no driver on any port (60088b1) every model
-passed.
-
-The model reads pessimistic hold at the outputs, by up to 49.5 ps on the data
-ports at the slow corner and 29.1 ps at the fast one, because its output
+The model reads pessimistic hold at the outputs, by up to 50.1 ps on the data
+ports at the slow corner and 28.6 ps at the fast one, because its output
 budgets count from the late clock arrival.
 The optimistic end is set by the clock pin's driver (about 8 ps at the slow
-corner) on the outputs' setup, and the scan outputs read up to 15.4 ps
+corner) on the outputs' setup, and the scan outputs read up to 14.4 ps
 optimistic for setup.
 
 Known weaknesses
@@ -606,9 +547,9 @@ Known weaknesses
   hibernate together.
 - The gated share of core_clk flops is 86.3%, 1.3 points over the plan's 85%.
 - The regions are not fenced, so the TX and BUF trees span most of the die.
-- Hold repair put 1,572 cells in, after the tree and at global route, most
+- Hold repair put 1,798 cells in, after the tree and at global route, most
   of them on input ports and the register files' inputs.
-- Fast-corner hold inside the block is thin on the scan input ports: +1.9 ps
+- Fast-corner hold inside the block is thin on the scan input ports: +0.9 ps
   on ``scan_in[6]``, whose port buffer drives the first flop's SI pin.
 - A link command that found the receive command queue full would be
   dropped; the specification bounds the arrivals so that at most three of
@@ -625,7 +566,7 @@ Known weaknesses
   ``core_rst_n`` and pass the reset synchronizer's bypass.
   These are listed, not compared, by the model check, and should be timed
   on the netlist with the SPEF.
-- Through a model the scan outputs read up to 15.4 ps optimistic for setup,
+- Through a model the scan outputs read up to 14.4 ps optimistic for setup,
   where they carry no data in ``func``.
 - A tool that cannot read the ``_min.lib`` copy as the min library times
   hold at the outputs on the latest path, up to 170 ps optimistic on the

@@ -417,8 +417,12 @@ slip costs one retry rather than a Recovery.
 The descrambler stays in step, because a dropped extra word was never part of
 the stream and a lost word is replaced by one of the same length.
 
-Once aligned, a word left alone for the wait limit is a gained word, and three
-words that wait that long for a fourth have lost their partner.
+Once aligned, the heads still waiting when the wait limit expires are judged
+by their counts.
+The one waiting head whose count is behind every other waiting head, where
+those others agree, is a gained word and is dropped, because with the lane
+skew the next set can reach some lanes before the limit and others after it.
+Three agreeing heads that wait for a fourth have lost their partner.
 A second repair before a clean set, counts that fit neither pattern, and a set
 whose tags disagree lose the alignment and raise ``deskew_error``.
 The counts tell ahead from behind over every distance at which two heads can
@@ -427,8 +431,9 @@ The last head must arrive within the wait limit, 7 x (EB_DEPTH - 5) / 2 core
 cycles rounded down, of the first, and the lane skew adds 13.7 ns, so at the gear 3 word of
 3.43 ns two compared words are at most (wait limit + 16.7 ns) / 3.43 ns places
 apart, with 3 ns allowed for the crossing.
-That is 24 places at EB_DEPTH 24 and 11 at EB_DEPTH 12, and at most EB_DEPTH
-places at every accepted depth, so 2 x EB_DEPTH + 1 values suffice.
+That is 20 places at EB_DEPTH 20 (a wait limit of 52 cycles), 24 at
+EB_DEPTH 24 and 11 at EB_DEPTH 12, and at most EB_DEPTH places at every
+accepted depth, so 2 x EB_DEPTH + 1 values suffice.
 Lower gears have longer words and so fewer places.
 
 Transmit FIFO
@@ -1945,10 +1950,10 @@ In ``shift`` every clock runs at 100 MHz, ``test_mode`` forces every gate open
 and bypasses the reset synchronizers, and ``scan_en`` selects the scan path.
 The chains are flushed by the project's own scan shift simulation.
 
-The table gives the chains as stitched at EB_DEPTH 24 in the build of commit
-c0e8ec1 (listing scan_chains.txt).
+The table gives the chains as stitched at EB_DEPTH 20 in the release 1.2 build
+of commit 3a2efd9 (listing scan_chains.txt).
 Each lane holds more flops than first planned, because its elastic buffer
-stores 24 words of 21 bits in flops.
+stores 20 words of 27 bits in flops.
 
 .. list-table::
    :header-rows: 1
@@ -1961,8 +1966,8 @@ stores 24 words of 21 bits in flops.
    * - ``scan_in[7:0]`` to ``scan_out[7:0]``
      - core_clk
      - 6,000
-     - 5,258
-     - 664
+     - 5,265
+     - 667
    * - ``scan_in[8]`` to ``scan_out[8]``
      - tx_wclk
      - 200
@@ -1971,10 +1976,10 @@ stores 24 words of 21 bits in flops.
    * - ``scan_in[9+i]`` to ``scan_out[9+i]``
      - rx_wclk i
      - 400 each
-     - 664 each
-     - 664
+     - 634 each
+     - 634
 
-The longest chain (664 flops) shifts in 6.64 us at 100 MHz.
+The longest chain (667 flops) shifts in 6.67 us at 100 MHz.
 
 Sizing
 ------
@@ -2019,7 +2024,7 @@ macros included, buffers and ties left out) counted the cells below.
      - 35,739
      - 8,041
 
-EB_DEPTH is set to 24, the depth nearest 50,000, and the RTL's default is 24.
+EB_DEPTH was first set to 24, the depth nearest 50,000.
 Even there the count is 29% below the estimate, so the planned size of this
 specification is corrected to about 36,000 synthesized cells, with about
 38,000 placed before the clock tree.
@@ -2027,6 +2032,12 @@ A later synthesis at EB_DEPTH 24, after the lane word counts were added,
 counted 38,639 cells (35,453 without buffers and ties).
 That placement has a die of 158.80 x 106.59 um with the core filled to 56%,
 against the 165 x 110 um estimated above.
+
+EB_DEPTH is now 20, the RTL's default.
+The 27-bit lane words of the deskew's word counts fill the frozen core to
+57.5% at the floorplan at EB_DEPTH 24 and to 57.0% at 22, beyond the 56% start
+by more than the floorplan check allows, and to 55.9% at 20.
+At 20 the deskew still holds 48 ns of skew against the 13.7 ns allowed.
 
 RTL freeze
 ----------
@@ -2077,6 +2088,12 @@ test, and is recorded in the run that made it.
        CRC-5 was taken; a slip followed by 6 to 16 words read in the wrong
        direction; the partner resent accepted headers after an early LBAD;
        a training set with a bad identifier beside COM realigned lane 0.
+   * - 5e32126
+     - At the wait limit the deskew drops the one waiting head that is
+       behind the others; EB_DEPTH 20.
+     - A gained word whose next set reached some lanes before the wait
+       limit started Recovery (design review, row 26), and the wider lane
+       words filled the frozen core past its start at EB_DEPTH 24.
 
 Releases
 --------
@@ -2099,10 +2116,10 @@ Releases
        changed registers' cones copied in and routed with every other wire
        held.
    * - 1.2
-     - named in the README
-     - The flow from synthesis of ``rtl/``, which holds release 1.1's change
-       and the five repairs of section RTL freeze, and the ECO stage's
-       metal-free hold pass.
+     - 3a2efd9
+     - The flow from synthesis of ``rtl/`` at 5e32126, which holds release
+       1.1's change and the repairs of section RTL freeze, with EB_DEPTH 20,
+       and the ECO stage's metal-free hold pass.
 
 Release 1.2 changes registers and their flops (wider word counts), so it is
 built anew and not made as an ECO.

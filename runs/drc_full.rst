@@ -145,6 +145,35 @@ V4.M5.AUX.2 26,444 (same), V6.M7.AUX.2 16,240 (same), V2.M3.AUX.2 9,034
 GATE.ACTIVE.S.4 2 (same). The cells that the ECO added bring no front-end
 marker, and the changes lie in the routing rules that the new wire touches.
 
+Result on the release 1.2 GDS
+-----------------------------
+
+``make drc`` (8 jobs, 18 minutes) ran the same stage on release 1.2's
+signed GDS, built from synthesis in a fresh clone of 3a2efd9 (record
+release_1_2), and counted 121,719 markers in the same 18 rules, every one of
+them named by the sign-off as broken by stock blocks too; none lies in any
+other rule::
+
+    total 121719 markers in 48 windows, 258 rules checked, 181450 markers in the overlaps left to the neighbouring windows
+    DRC FAIL 121719 markers
+
+As before, the verdict line counts every marker and the split is what
+decides. The sign-off's draw of 36 windows on the same GDS found 26,217
+markers in 17 of those rules and passed.
+
+Rule by rule, release 1.2 against release 1.1: V7.M8.AUX.2 40,572 (same),
+V4.M5.AUX.2 26,444 (same), V6.M7.AUX.2 16,240 (same), V2.M3.AUX.2 9,034
+(same), M1.S.2 8,349 (8,584), LIG.S.4-5 7,924 (8,037), V5.M6.AUX.2 5,719
+(5,737), LIG.LISD.S.7 3,264 (same), V1.S.4 1,551 (1,583), M4.S.5 1,082
+(1,114), V0.S.1 835 (same), M1.S.6 455 (550), M5.S.5 162 (same), GATE.S.1
+33 (88), M4.S.3 24 (27), M4.S.4 12 (15), LIG.SDT.S.8 12 (same),
+GATE.ACTIVE.S.4 7 (2). The cell rules follow the new placement and cell mix
+of a build from synthesis. Each of the seven GATE.ACTIVE.S.4 markers lies
+inside one of the design's AO211x2_ASAP7_75t_SL cells (``_44474_``,
+``_47134_``, ``_47044_``, ``_46126_``, ``_46096_``, ``_46095_``,
+``_55714_``), the cell type that showed the rule in release 1.0 in its RVT
+flavour; whether the SLVT cell shows it when placed alone was not run.
+
 Not run
 -------
 

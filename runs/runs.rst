@@ -177,3 +177,35 @@ routing.
      - routing 0 (the router's check: 0 beside routed nets after round 6)
      - 0 judged in the sign-off's draw; 122,300 with the deck over the whole die, all in rules that stock blocks break
      - 6,408 um2 of cells, 715 added and 78 removed, 1,722 nets rerouted
+   * - release_1_2 (EB_DEPTH 24 trial)
+     - floorplan of the repaired RTL at EB_DEPTH 24: floorplan check FAIL (57.5% against 56 within one point)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - 57.5% of the frozen core in synthesized cells
+   * - release_1_2 (first build)
+     - GDS of 5e32126 (EB_DEPTH 20); ECO stage FAIL at its 1 ps hold target
+     - not recorded
+     - not recorded
+     - +0.92 (stage's own timing, fast corner)
+     - routing 0
+     - not run
+     - 1 cell swapped, none added
+   * - release_1_2 (7ed73c7)
+     - make signoff in a fresh clone: SIGNOFF PASS (lock not applicable outside the project's folder) and every own check; make views then remade the signed variant at 1 ps
+     - +16.9 (sign-off, slow corner)
+     - 0
+     - +0.9 (sign-off, fast corner)
+     - routing 0
+     - 0 in the sign-off's draw
+     - 6,305.5 um2 of cells in a 158.42 x 106.34 um die
+   * - release_1_2 (release 1.2)
+     - make signoff in a fresh clone of 3a2efd9: SIGNOFF PASS (28 passed, lock compared), signoff run --release SIGNOFF PASS (29 passed, record compared), every own check, views and both view checks passed
+     - +16.9 (sign-off, slow corner)
+     - 0
+     - +0.9 (sign-off, fast corner)
+     - routing 0
+     - 0 judged in the sign-off's draw; 121,719 with the deck over the whole die, all in rules that stock blocks break
+     - 6,305.5 um2 of cells in a 158.42 x 106.34 um die
