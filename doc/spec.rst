@@ -87,8 +87,8 @@ No port accepts a transfer while the logic behind it is in reset.
 At power-up every reset must be held for at least 16 cycles of the slowest
 clock (55 ns at gear 3) with all clocks running, so that the synchronizers
 between the domains hold settled values when the resets end.
-The transmit gear register follows the synchronized gear even in reset, so a
-shorter reset can let an unsettled gear reach ``rmmi_tx_gear``.
+The transmit gear register returns to gear 3 while the core reset is seen on
+tx_wclk, and otherwise takes a new gear only while the lanes hibernate.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -104,8 +104,10 @@ A pointer in reset returns to zero only after the other side has seen that
 indication, and the read side shows empty until both sides are out of reset.
 A lone tx or lane reset is a link error that sends the link to Recovery, and
 the deskew realigns at the next burst start.
-This holds in every link state, so a lone reset in U1, U2 or U3 also wakes the
-link.
+This holds in every link state but disabled, so a lone reset in U1, U2 or U3
+also wakes the link.
+In a gear change, the Recovery that ends the change is the one that the reset
+calls for (section Gear change).
 
 .. list-table::
    :header-rows: 1
@@ -132,11 +134,12 @@ link.
    * - RMMI transmit
      - ``lane_command`` returns to stall, so every lane ends its burst once the
        FIFO is flushed.
-       ``rmmi_tx_gear`` returns to 3 by the fifth ``tx_wclk`` edge after
+       ``rmmi_tx_gear`` returns to 3 by the third ``tx_wclk`` edge after
        ``core_rst_n`` falls.
      - ``rmmi_tx_burst``, ``rmmi_tx_hibern8``, ``rmmi_tx_data`` and
        ``rmmi_tx_ctrl`` are low on every lane.
-       ``rmmi_tx_gear`` keeps the gear in use.
+       ``rmmi_tx_gear`` keeps the gear in use, and a new gear of a gear
+       change is set once the lanes hibernate again.
      - Unchanged until the link enters Recovery.
    * - RMMI receive
      - Words are discarded until the first burst start after the reset.
@@ -156,6 +159,8 @@ link.
      - ``reg_ack`` is low, and every register returns to its reset value.
      - Unaffected.
        STATUS shows Recovery, and RECOVERY_COUNT counts the entry.
+       In a gear change STATUS shows 6 until the change ends, and the
+       Recovery after it is counted once.
      - As for a tx reset.
    * - Link
      - ``link_state`` starts from disabled and enters Recovery, because
@@ -163,12 +168,14 @@ link.
        Sequence numbers restart at 0, so the partner's link layer must be
        reset with the core, or the first header after Recovery is a sequence
        error.
-     - ``tx_reset_seen`` sends the link to Recovery.
+     - ``tx_reset_seen`` sends the link to Recovery, in a gear change once
+       the change has ended.
        The header sequence advertisement acknowledges what was received,
        every unacknowledged header is resent with its payload, and the
        credit advertisement restores the credits.
      - The rise of ``lane_reset_seen`` sends the link to Recovery in every
-       link state but disabled, and Recovery ends as after a tx reset.
+       link state but disabled, in a gear change once the change has ended,
+       and Recovery ends as after a tx reset.
        No state waits for the lane to leave reset, because its clock can be
        stopped until this side's burst wakes the partner.
        The partner sees TS1 and enters Recovery, and the MK0 of its new burst
@@ -233,7 +240,7 @@ Crossings
    * - ``lane_command``, ``tx_gear``
      - ``core_clk`` to ``tx_wclk``
      - level into a two-stage synchronizer
-   * - ``lane_status``, ``tx_reset_seen``
+   * - ``lane_status``, ``lane_gear``, ``tx_reset_seen``
      - ``tx_wclk`` to ``core_clk``
      - level into a two-stage synchronizer
    * - ``rx_lane_burst``, ``lane_reset_seen``
@@ -1003,6 +1010,22 @@ When both sides' training sets carry the same new gear, both enter hibernate,
 drive ``rmmi_tx_gear``, wait the programmed hibernate time, leave hibernate and
 train again.
 A gear change therefore enters Recovery twice.
+The lane side takes the new gear only while the lanes hibernate, and reports
+the gear in use back to link_state, which leaves hibernate only once that
+report shows the new gear and the hibernate time has passed.
+Outside a gear change, link_state's gear follows that report, and STATUS[5:4]
+shows it.
+
+Once the training has ended with the gear agreed, the partner changes its PHY
+whatever this side does next.
+A lone tx or lane reset from then on therefore does not end the gear change.
+The reset flushes its domain as in section Reset of one domain, and the
+Recovery that ends the gear change is the one that the reset calls for, so
+RECOVERY_COUNT counts it once.
+A tx reset takes the lanes out of hibernate, so they enter it again when the
+reset ends, and the hibernate time starts again.
+A lane that lost its MK0 to the reset realigns one U0 recovery period later,
+as after any lane reset.
 A gear command to the gear in use, like one with target 0, acts as a forced
 Recovery.
 
@@ -1337,7 +1360,9 @@ A lone tx reset stalls the lanes at once instead, because the flush has
 already emptied that path and the framers leaving reset must not start a
 burst before the scrambler is reseeded.
 The lane side takes a ``lane_command`` or ``tx_gear`` value only after two
-equal samples, because the two bits cross on separate synchronizers.
+equal samples, because the two bits cross on separate synchronizers, and
+link_state takes ``lane_status`` and ``lane_gear`` the same way.
+A ``tx_gear`` value reaches ``rmmi_tx_gear`` only while the lanes hibernate.
 link_state holds every ``lane_command`` value for at least two tx_wclk cycles.
 
 .. list-table::
@@ -1355,6 +1380,9 @@ link_state holds every ``lane_command`` value for at least two tx_wclk cycles.
    * - ``tx_gear[1:0]``
      - level
      - gear for the lanes, and 0 is ignored
+   * - ``lane_gear[1:0]``
+     - level back, synchronized into core_clk
+     - the gear on ``rmmi_tx_gear``
    * - ``scrambler_reseed_req``, ``scrambler_reseed_ack``
      - request and acknowledge
      - the next beat is the first of a new burst, acknowledged only at a set
