@@ -569,6 +569,7 @@ module galliwasp #(
 
   logic [1:0]       lane_command;
   logic [1:0]       lane_status;
+  logic [1:0]       lane_gear;
   logic [1:0]       tx_gear;
   logic             tx_reset_seen;
   logic [3:0]       lane_clk;
@@ -590,6 +591,7 @@ module galliwasp #(
     .lane_command(lane_command),
     .tx_gear(tx_gear),
     .lane_status(lane_status),
+    .lane_gear(lane_gear),
     .tx_reset_seen(tx_reset_seen),
     .tx_wclk(tx_wclk),
     .tx_reset_n(tx_reset_n),
@@ -855,6 +857,7 @@ module galliwasp #(
     .command_recovery(command_recovery),
     .lane_command(lane_command),
     .lane_status(lane_status),
+    .lane_gear(lane_gear),
     .tx_gear(tx_gear),
     .scrambler_reseed_req(scrambler_reseed_req),
     .scrambler_reseed_ack(scrambler_reseed_ack),

@@ -17,6 +17,7 @@ module link_state #(
 
   output logic [1:0]             lane_command,
   input  logic [1:0]             lane_status,
+  input  logic [1:0]             lane_gear,
   output logic [1:0]             tx_gear,
   output logic                   scrambler_reseed_req,
   input  logic                   scrambler_reseed_ack,
@@ -127,6 +128,7 @@ module link_state #(
   logic       in_recovery;
   logic       in_power_handshake;
   logic       in_low_power;
+  logic       in_gear_change;
   logic       commands_taken;
   logic       commands_held;
   logic       recovery_before;
@@ -146,6 +148,7 @@ module link_state #(
 
   logic [3:0] lane_reset_before;
   logic       lone_reset;
+  logic       tx_reset_recent;
   logic       all_lanes_burst;
   logic       partner_quiet;
   logic       partner_wake;
@@ -210,6 +213,19 @@ module link_state #(
   end
 
   assign lone_reset = (|(lane_reset_seen & ~lane_reset_before)) | tx_reset_seen;
+
+  // a lane status from before a tx reset can still arrive after
+  // tx_reset_seen has fallen, so hibernation counts again only after the
+  // stall that the reset gives has been seen
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tx_reset_recent <= 1'b0;
+    end else if (tx_reset_seen) begin
+      tx_reset_recent <= 1'b1;
+    end else if (lanes_stalled) begin
+      tx_reset_recent <= 1'b0;
+    end
+  end
   assign all_lanes_burst = &rx_lane_burst;
   assign rx_training = rx_ts1 | rx_ts2;
   assign unexpected_training = rx_ts1 | (rx_ts2 & ~trailing_ts2);
@@ -227,6 +243,7 @@ module link_state #(
   assign in_power_handshake = (state == POWER_REQUEST) | (state == POWER_WAIT) | (state == POWER_CONFIRM)
                               | (state == POWER_ACCEPT) | (state == POWER_WAIT_LPMA) | (state == POWER_REJECT);
   assign in_low_power = (state == U1) | (state == U2) | (state == U3);
+  assign in_gear_change = (state == GEAR_STALL) | (state == GEAR_HIBERNATE) | (state == GEAR_HOLD);
 
   // the partner's last TS2 can still arrive after it has entered U0, so TS2
   // is ignored on the way into U0 until the first link command arrives
@@ -464,24 +481,26 @@ module link_state #(
         end
       end
 
+      // the partner changes gear once both have agreed, so a lone reset does
+      // not end the change. the Recovery that follows it stands for the reset,
+      // and a tx reset, which takes the lanes out of hibernate, starts the
+      // hibernate time again.
       GEAR_STALL: begin
-        if (lone_reset) begin
-          state_next = RECOVERY_STALL;
-        end else if (lanes_stalled) begin
+        if (lanes_stalled) begin
           state_next = GEAR_HIBERNATE;
         end
       end
 
       GEAR_HIBERNATE: begin
-        if (lone_reset) begin
-          state_next = RECOVERY_STALL;
-        end else if (lanes_hibernating) begin
+        if (lanes_hibernating & ~tx_reset_recent) begin
           state_next = GEAR_HOLD;
         end
       end
 
       GEAR_HOLD: begin
-        if (lone_reset | hibernate_done) begin
+        if (tx_reset_seen) begin
+          state_next = GEAR_HIBERNATE;
+        end else if (hibernate_done & (lane_gear == tx_gear)) begin
           state_next = RECOVERY_STALL;
         end
       end
@@ -531,11 +550,14 @@ module link_state #(
     end
   end
 
+  // outside a gear change the gear follows the one that the lanes report
   always_ff @(posedge clk) begin
     if (reset) begin
       tx_gear <= 2'd3;
-    end else if ((state == GEAR_HIBERNATE) & lanes_hibernating) begin
+    end else if ((state == GEAR_HIBERNATE) & (state_next == GEAR_HOLD)) begin
       tx_gear <= ts_gear;
+    end else if (~in_gear_change) begin
+      tx_gear <= lane_gear;
     end
   end
 

@@ -12,6 +12,7 @@ module tx_fifo (
   input  logic [1:0]  lane_command,
   input  logic [1:0]  tx_gear,
   output logic [1:0]  lane_status,
+  output logic [1:0]  lane_gear,
   output logic        tx_reset_seen,
 
   // read side and lane gates on tx_wclk
@@ -74,6 +75,8 @@ module tx_fifo (
   logic [1:0] status;
   logic [1:0] status_synced;
   logic [1:0] status_previous;
+  logic [1:0] lane_gear_synced;
+  logic [1:0] lane_gear_previous;
 
   // read side state into the core clock
   for (genvar i = 0; i < 4; i++) begin : read_pointer_sync
@@ -257,15 +260,16 @@ module tx_fifo (
     end
   end
 
-  // the gear follows link_state through a tx reset too, so that a lone tx reset keeps the
-  // gear in use; with no settled gear from the core side, the reset gives gear 3
+  // a new gear is taken only on an edge that keeps every framer in hibernate,
+  // so a tx reset that takes the lanes out of hibernate leaves it waiting for
+  // the next one. a tx reset alone keeps the gear in use.
   assign gear_settled = gear_synced == gear_previous && gear_synced != 2'd0;
 
   always_ff @(posedge tx_wclk) begin
-    if (gear_settled) begin
-      rmmi_tx_gear <= gear_synced;
-    end else if (!tx_reset_n) begin
+    if (!core_reset_n_synced) begin
       rmmi_tx_gear <= 2'd3;
+    end else if (tx_reset_n && gear_settled && lanes_hibernating && command == HIBERNATE) begin
+      rmmi_tx_gear <= gear_synced;
     end
   end
 
@@ -350,6 +354,27 @@ module tx_fifo (
       lane_status <= STALL;
     end else if (status_synced == status_previous) begin
       lane_status <= status_synced;
+    end
+  end
+
+  // gear in use back to the core
+  for (genvar i = 0; i < 2; i++) begin : lane_gear_sync
+    sync_cell sync (
+      .clk(core_clk),
+      .d(rmmi_tx_gear[i]),
+      .q(lane_gear_synced[i])
+    );
+  end
+
+  always_ff @(posedge core_clk) begin
+    lane_gear_previous <= lane_gear_synced;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      lane_gear <= 2'd3;
+    end else if (lane_gear_synced == lane_gear_previous) begin
+      lane_gear <= lane_gear_synced;
     end
   end
 

@@ -113,8 +113,8 @@ reason = "each side of a two-clock FIFO passes its reset state to the other side
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane[*].receive.word_burst", "link_state.lane_command", "link_state.tx_gear", "tx_fifo.status"]
-reason = "burst-start indication, lane command, gear and lane status levels, each held for many cycles of the receiving clock"
+from = ["lane[*].receive.word_burst", "link_state.lane_command", "link_state.tx_gear", "tx_fifo.status", "tx_fifo.rmmi_tx_gear"]
+reason = "burst-start indication, lane command, gear, lane status and gear-in-use levels, each held for many cycles of the receiving clock"
 
 [[crossing]]
 scheme = "reset"
