@@ -101,7 +101,8 @@ Ports
      - out
      - 2
      - tx_wclk
-     - gear (1 to 3, HS-G1 to HS-G3), changed only in hibernate
+     - gear (1 to 3, HS-G1 to HS-G3), changed only in hibernate or by a
+       core reset
    * - ``up_txh_valid``, ``up_txh_ready``, ``up_txh_data``
      - in, out, in
      - 1, 1, 128
@@ -295,6 +296,7 @@ Unmapped addresses read 0 and ignore writes.
      - [0] link enable, [1] accept the partner's LGO_Ux, [3:2] target gear.
        With the link disabled the lanes stall and STATUS shows 0, and queued
        headers wait until the link is enabled again.
+       A gear change under way ends before the link is disabled.
    * - 0x08
      - COMMAND
      - WO, reads 0
@@ -336,6 +338,8 @@ Unmapped addresses read 0 and ignore writes.
        cover the time by which the partner enters hibernate later than this
        side.
        With less, the gear change can cost one U0 recovery period.
+       Hibernate also lasts until the lanes report the new gear, about four
+       tx_wclk cycles of the old gear after it is set.
    * - 0x40
      - HEADER_CRC_ERRORS
      - RO, write clears

@@ -87,8 +87,10 @@ No port accepts a transfer while the logic behind it is in reset.
 At power-up every reset must be held for at least 16 cycles of the slowest
 clock (55 ns at gear 3) with all clocks running, so that the synchronizers
 between the domains hold settled values when the resets end.
-The transmit gear register returns to gear 3 while the core reset is seen on
-tx_wclk, and otherwise takes a new gear only while the lanes hibernate.
+From a core reset to the end of the transmit FIFO flush, link_state sends
+gear 0 to the lane side, which takes it as gear 3 at once.
+A core reset too short to be seen on tx_wclk therefore still restores gear 3.
+Any other gear reaches ``rmmi_tx_gear`` only while the lanes hibernate.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -134,7 +136,7 @@ calls for (section Gear change).
    * - RMMI transmit
      - ``lane_command`` returns to stall, so every lane ends its burst once the
        FIFO is flushed.
-       ``rmmi_tx_gear`` returns to 3 by the third ``tx_wclk`` edge after
+       ``rmmi_tx_gear`` returns to 3 by the fifth ``tx_wclk`` edge after
        ``core_rst_n`` falls.
      - ``rmmi_tx_burst``, ``rmmi_tx_hibern8``, ``rmmi_tx_data`` and
        ``rmmi_tx_ctrl`` are low on every lane.
@@ -1010,11 +1012,11 @@ When both sides' training sets carry the same new gear, both enter hibernate,
 drive ``rmmi_tx_gear``, wait the programmed hibernate time, leave hibernate and
 train again.
 A gear change therefore enters Recovery twice.
+A gear command to the gear in use, like one with target 0, acts as a forced
+Recovery.
 The lane side takes the new gear only while the lanes hibernate, and reports
 the gear in use back to link_state, which leaves hibernate only once that
 report shows the new gear and the hibernate time has passed.
-Outside a gear change, link_state's gear follows that report, and STATUS[5:4]
-shows it.
 
 Once the training has ended with the gear agreed, the partner changes its PHY
 whatever this side does next.
@@ -1026,8 +1028,12 @@ A tx reset takes the lanes out of hibernate, so they enter it again when the
 reset ends, and the hibernate time starts again.
 A lane that lost its MK0 to the reset realigns one U0 recovery period later,
 as after any lane reset.
-A gear command to the gear in use, like one with target 0, acts as a forced
-Recovery.
+For the same reason, CONTROL[0] cleared during a gear change disables the link
+only when the change ends.
+A lone reset while this side still sends TS2 still starts Recovery at the old
+gear, even when the partner has already ended its own exchange and changes
+gear, and the two sides then stay at different gears until a core reset
+(Galliwasp-SSIC design review, row 31).
 
 Timers
 ~~~~~~
@@ -1379,7 +1385,8 @@ link_state holds every ``lane_command`` value for at least two tx_wclk cycles.
      - 0 stalled, 1 in burst, 2 hibernating, 3 changing
    * - ``tx_gear[1:0]``
      - level
-     - gear for the lanes, and 0 is ignored
+     - gear for the lanes, or 0 from a core reset to the end of the transmit
+       FIFO flush, which the lanes take as gear 3 at once
    * - ``lane_gear[1:0]``
      - level back, synchronized into core_clk
      - the gear on ``rmmi_tx_gear``

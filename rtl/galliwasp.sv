@@ -571,6 +571,7 @@ module galliwasp #(
   logic [1:0]       lane_status;
   logic [1:0]       lane_gear;
   logic [1:0]       tx_gear;
+  logic [1:0]       link_gear;
   logic             tx_reset_seen;
   logic [3:0]       lane_clk;
   logic [1:0]       framer_command;
@@ -782,7 +783,7 @@ module galliwasp #(
     .credit_ticks(credit_ticks),
     .hibernate_ticks(hibernate_ticks),
     .link_state_code(link_state_code),
-    .link_gear(tx_gear),
+    .link_gear(link_gear),
     .rx_lane_burst(rx_lane_burst),
     .tx_credits(tx_credits),
     .rx_credits_outstanding(rx_credits_outstanding),
@@ -858,7 +859,9 @@ module galliwasp #(
     .lane_command(lane_command),
     .lane_status(lane_status),
     .lane_gear(lane_gear),
+    .tx_fifo_running(fifo_running),
     .tx_gear(tx_gear),
+    .link_gear(link_gear),
     .scrambler_reseed_req(scrambler_reseed_req),
     .scrambler_reseed_ack(scrambler_reseed_ack),
     .tx_fifo_empty(tx_fifo_empty),

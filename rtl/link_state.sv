@@ -18,7 +18,9 @@ module link_state #(
   output logic [1:0]             lane_command,
   input  logic [1:0]             lane_status,
   input  logic [1:0]             lane_gear,
+  input  logic                   tx_fifo_running,
   output logic [1:0]             tx_gear,
+  output logic [1:0]             link_gear,
   output logic                   scrambler_reseed_req,
   input  logic                   scrambler_reseed_ack,
   input  logic                   tx_fifo_empty,
@@ -149,6 +151,7 @@ module link_state #(
   logic [3:0] lane_reset_before;
   logic       lone_reset;
   logic       tx_reset_recent;
+  logic       gear_restart;
   logic       all_lanes_burst;
   logic       partner_quiet;
   logic       partner_wake;
@@ -301,7 +304,7 @@ module link_state #(
   // training sets
   assign training_done = training_received == 4'd8;
   assign config_done = (config_received == 4'd8) & (config_sent == 5'd16);
-  assign gear_agreed = (partner_gear == ts_gear) & (ts_gear != tx_gear);
+  assign gear_agreed = (partner_gear == ts_gear) & (ts_gear != link_gear);
 
   always_ff @(posedge clk) begin
     if (reset | (state != RECOVERY_ACTIVE) | deskew_error | ~all_lanes_burst) begin
@@ -486,7 +489,7 @@ module link_state #(
       // and a tx reset, which takes the lanes out of hibernate, starts the
       // hibernate time again.
       GEAR_STALL: begin
-        if (lanes_stalled) begin
+        if (lanes_stalled & ~tx_reset_recent) begin
           state_next = GEAR_HIBERNATE;
         end
       end
@@ -500,7 +503,7 @@ module link_state #(
       GEAR_HOLD: begin
         if (tx_reset_seen) begin
           state_next = GEAR_HIBERNATE;
-        end else if (hibernate_done & (lane_gear == tx_gear)) begin
+        end else if (hibernate_done & (lane_gear == link_gear)) begin
           state_next = RECOVERY_STALL;
         end
       end
@@ -510,7 +513,9 @@ module link_state #(
       end
     endcase
 
-    if (~link_enable) begin
+    // the partner changes gear once both have agreed, so an agreed change is
+    // finished before the link is disabled
+    if (~link_enable & (~in_gear_change | (state_next == RECOVERY_STALL))) begin
       state_next = DISABLED;
     end
   end
@@ -550,14 +555,30 @@ module link_state #(
     end
   end
 
-  // outside a gear change the gear follows the one that the lanes report
   always_ff @(posedge clk) begin
     if (reset) begin
-      tx_gear <= 2'd3;
+      link_gear <= 2'd3;
     end else if ((state == GEAR_HIBERNATE) & (state_next == GEAR_HOLD)) begin
-      tx_gear <= ts_gear;
-    end else if (~in_gear_change) begin
-      tx_gear <= lane_gear;
+      link_gear <= ts_gear;
+    end
+  end
+
+  // the lanes are sent 0 from a core reset to the end of the transmit FIFO
+  // flush, and take it as gear 3 at once, because a short core reset can
+  // pass unseen on tx_wclk
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gear_restart <= 1'b1;
+    end else if (tx_fifo_running) begin
+      gear_restart <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset | gear_restart) begin
+      tx_gear <= 2'd0;
+    end else begin
+      tx_gear <= link_gear;
     end
   end
 

@@ -260,15 +260,15 @@ module tx_fifo (
     end
   end
 
-  // a new gear is taken only on an edge that keeps every framer in hibernate,
-  // so a tx reset that takes the lanes out of hibernate leaves it waiting for
-  // the next one. a tx reset alone keeps the gear in use.
-  assign gear_settled = gear_synced == gear_previous && gear_synced != 2'd0;
+  // a settled 0 follows a core reset and gives gear 3 at once. any other gear
+  // is taken only on an edge that keeps every framer in hibernate, so a tx
+  // reset that takes the lanes out of hibernate leaves it for the next one.
+  assign gear_settled = gear_synced == gear_previous;
 
   always_ff @(posedge tx_wclk) begin
-    if (!core_reset_n_synced) begin
+    if (gear_settled && gear_synced == 2'd0) begin
       rmmi_tx_gear <= 2'd3;
-    end else if (tx_reset_n && gear_settled && lanes_hibernating && command == HIBERNATE) begin
+    end else if (gear_settled && tx_reset_n && lanes_hibernating && command == HIBERNATE) begin
       rmmi_tx_gear <= gear_synced;
     end
   end
