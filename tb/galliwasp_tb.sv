@@ -2140,8 +2140,190 @@ module galliwasp_tb;
       fail($sformatf("%0d gear changes, expected 4", partner.gear_changes));
     end
     counters_expected[C_RECOVERY] += 8;
+    check_counters();
+
+    // both sides keep the same hibernate time and U0 recovery period, and the partner's own training limit
+    // stays above the bounds of the steps below so that they report the failure
+    reg_write_value(HIBERNATE_TICKS, 32'd1500);
+    partner.hibernate_time = 1500 * core_period;
+    reg_write_value(U0_RECOVERY_TICKS, 32'd30000);
+    partner.recovery_time = 30000 * core_period;
+    partner.training_limit = 80000 * core_period;
+
+    step = "lane reset at the burst end of a gear change to HS-G2";
+    reset_in_gear_change(GEAR_LANE_RESET, 2, 46ns);
+
+    step = "tx reset at the burst end of a gear change to HS-G1";
+    reset_in_gear_change(GEAR_TX_RESET, 1, 20.6ns);
+
+    step = "tx reset in hibernate before the gear change to HS-G2";
+    reset_in_gear_change(GEAR_TX_RESET_IN_HIBERNATE, 2, 9.6ns);
+
     check_idle_status();
     finish();
+  endtask
+
+  localparam int GEAR_LANE_RESET = 0;
+  localparam int GEAR_TX_RESET = 1;
+  localparam int GEAR_TX_RESET_IN_HIBERNATE = 2;
+
+  // tx_wclk edges from the lanes entering hibernate to the gear change, for each gear left, sampled like the
+  // steps below 0.3 ns after the edge
+  int hibernate_edges = 0;
+  int gear_change_edges[4] = '{0, 0, 0, 0};
+  logic [1:0] gear_sampled = 2'd3;
+
+  always @(posedge tx_wclk) begin
+    #(0.3ns);
+    hibernate_edges = rmmi_tx_hibern8 == 4'b1111 ? hibernate_edges + 1 : 0;
+    if (rmmi_tx_gear != gear_sampled && hibernate_edges > 0) begin
+      gear_change_edges[gear_sampled] = hibernate_edges;
+    end
+    gear_sampled = rmmi_tx_gear;
+  end
+
+  // a lone reset after the training has agreed the new gear, in mid-traffic, from gear 3 and back
+  task automatic reset_in_gear_change(input int kind, input int new_gear, input realtime width);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic last_burst;
+    realtime start;
+    realtime burst_end;
+    realtime bound;
+    int cut_before;
+    int bad_before;
+    int recoveries;
+    int outgoing;
+    int incoming;
+
+    $display("%0.0f ps: %s", $realtime / 1ps, step);
+    if (rmmi_tx_gear != 2'd3 || partner.gear != 3) begin
+      fail($sformatf("gears %0d and %0d before the step, expected 3", rmmi_tx_gear, partner.gear));
+    end
+    cut_before = partner.cut_received;
+    bad_before = rx_bad_payloads;
+    recoveries = partner.recoveries;
+    queue_both(10, 70, 200, 1024);
+    wait_time(1us);
+    partner.target_gear = new_gear;
+    reg_write_value(CONTROL, {28'h0, 2'(new_gear), 2'b11});
+    reg_write_value(COMMAND, 32'h0000_0010);
+
+    // outputs are sampled 0.3 ns after the tx_wclk edge, once the framers have settled
+    start = $realtime;
+    if (kind == GEAR_TX_RESET_IN_HIBERNATE) begin
+      do begin
+        @(posedge tx_wclk);
+        #(0.3ns);
+        if ($realtime - start > 10us) begin
+          fail("the lanes did not hibernate for the gear change");
+        end
+      end while (rmmi_tx_hibern8 != 4'b1111);
+      // two edges before the change that a plain gear change from gear 3 showed, so that the core side has
+      // already sent the new gear
+      if (gear_change_edges[3] < 3) begin
+        fail($sformatf("no plain gear change from gear 3 measured (%0d edges)", gear_change_edges[3]));
+      end
+      repeat (gear_change_edges[3] - 3) begin
+        @(posedge tx_wclk);
+        #(0.3ns);
+      end
+      if (rmmi_tx_hibern8 != 4'b1111 || rmmi_tx_gear != 2'd3) begin
+        fail($sformatf("hibernate %b and rmmi_tx_gear %0d where the reset goes, %0d edges after hibernate entry",
+                       rmmi_tx_hibern8, rmmi_tx_gear, gear_change_edges[3] - 3));
+      end
+    end else begin
+      // the burst end seen with STATUS at 6, and not that of the Recovery before the training
+      forever begin
+        last_burst = rmmi_tx_burst[0];
+        @(posedge tx_wclk);
+        #(0.3ns);
+        if (last_burst && !rmmi_tx_burst[0]) begin
+          burst_end = $realtime;
+          reg_read(STATUS, status);
+          if (status[3:0] == 4'd6) begin
+            break;
+          end
+        end
+        if ($realtime - start > 10us) begin
+          fail("no burst end with STATUS showing the gear change");
+        end
+      end
+      if (rmmi_tx_hibern8 != 4'b0000 || rmmi_tx_gear != 2'd3 || $realtime - burst_end > 40ns) begin
+        fail($sformatf("the reset is %0.1f ns after the burst end, with hibernate %b and rmmi_tx_gear %0d",
+                       ($realtime - burst_end) / 1ns, rmmi_tx_hibern8, rmmi_tx_gear));
+      end
+    end
+    if (kind == GEAR_LANE_RESET) begin
+      rx_rst_n[2] = 1'b0;
+      #(width);
+      rx_rst_n[2] = 1'b1;
+    end else begin
+      tx_rst_n = 1'b0;
+      #(width);
+      tx_rst_n = 1'b1;
+    end
+
+    // data packets still queued in both directions
+    outgoing = 0;
+    incoming = 0;
+    foreach (partner.expected[i]) begin
+      outgoing += partner.expected[i].is_data();
+    end
+    for (int i = tx_header_next; i < tx_packets.size(); i++) begin
+      outgoing += tx_packets[i].is_data();
+    end
+    foreach (partner.send_queue[i]) begin
+      incoming += partner.send_queue[i].is_data();
+    end
+    if (outgoing == 0 || incoming == 0) begin
+      fail($sformatf("%0d data packets to the partner and %0d from it still queued at the reset", outgoing, incoming));
+    end
+
+    // the hibernate time, started again after a tx reset, and then training that ends within one U0 recovery
+    // period or starts again, which a lane that lost its MK0 needs once. 1 us covers the stall, the entry into
+    // hibernate and the burst start.
+    bound = (1500 + (kind == GEAR_LANE_RESET ? 2 : 1) * 30000) * core_period + 1us;
+    start = $realtime;
+    status = 0;
+    while (partner.link_state != partner.L_U0 || !partner.peer_in_u0 || status[3:0] != 4'd2) begin
+      cycles(20);
+      reg_read(STATUS, status);
+      if ($realtime - start > bound) begin
+        fail($sformatf("link not back in U0 %0.1f us after the reset: STATUS %08h, rmmi_tx_gear %0d, partner at gear %0d in %s after %0d Recovery entries",
+                       bound / 1us, status, rmmi_tx_gear, partner.gear, partner.state_name(partner.link_state),
+                       partner.recoveries - recoveries));
+      end
+    end
+    if (rmmi_tx_gear != 2'(new_gear) || partner.gear != new_gear || status[5:4] != 2'(new_gear)) begin
+      fail($sformatf("gear %0d on rmmi_tx_gear, %0d at the partner and %0d in STATUS after a change to %0d",
+                     rmmi_tx_gear, partner.gear, status[5:4], new_gear));
+    end
+    $display("%0.0f ps: U0 at gear %0d %0.2f us after the reset, after %0d partner Recovery entries", $realtime / 1ps,
+             new_gear, ($realtime - start) / 1us, partner.recoveries - recoveries);
+
+    drain(40us);
+    if (partner.cut_received - cut_before > 1 || rx_bad_payloads - bad_before > 1) begin
+      fail($sformatf("the gear change cost %0d transmitted and %0d received payloads", partner.cut_received - cut_before,
+                     rx_bad_payloads - bad_before));
+    end
+    counters_expected[C_RECOVERY] += 2;
+    if (kind == GEAR_LANE_RESET) begin
+      reg_read(LANE_ERRORS, value);
+      counters_expected[C_LANE] = int'(value);
+    end
+    check_counters();
+
+    partner.target_gear = 3;
+    reg_write_value(CONTROL, 32'h0000_000F);
+    reg_write_value(COMMAND, 32'h0000_0010);
+    wait_time(200ns);
+    wait_u0(10us);
+    if (rmmi_tx_gear != 2'd3 || partner.gear != 3) begin
+      fail($sformatf("gears %0d and %0d after the change back to 3", rmmi_tx_gear, partner.gear));
+    end
+    exchange(2);
+    counters_expected[C_RECOVERY] += 2;
   endtask
 
   task automatic run_review();

@@ -248,6 +248,11 @@ module ssic_partner
   realtime mark_time[8];
   bit mark_valid[8];
 
+  // a PHY at another gear receives nothing, so a burst reaches the peer only when it starts and stays at the
+  // peer's gear
+  bit lane_burst[4] = '{0, 0, 0, 0};
+  bit lane_heard[4] = '{0, 0, 0, 0};
+
   assign tx_gear = 2'(gear);
 
   // link state changes
@@ -1074,7 +1079,8 @@ module ssic_partner
       logic [1:0] err;
       realtime edge_time;
       edge_time = $realtime;
-      word = lane_count[lane] - longint'(skew[lane]);
+      // the skew is given in gear 3 words and keeps its time at the lower gears, whose words are longer
+      word = lane_count[lane] - longint'(skew[lane] >> (3 - gear));
       lane_count[lane]++;
       burst = 1'b0;
       data = 16'h0000;
@@ -1096,6 +1102,9 @@ module ssic_partner
           mark_valid[ring_mark[index] - 1] = 1;
         end
       end
+      lane_heard[lane] = (lane_burst[lane] ? lane_heard[lane] : 1'b1) && rx_gear == 2'(gear);
+      lane_burst[lane] = burst;
+      burst = burst && lane_heard[lane];
       burst_starting[lane] = burst && !tx_burst[lane];
       #(drive_delay);
       tx_burst[lane] = burst;
@@ -1136,6 +1145,7 @@ module ssic_partner
   logic rx_hibern8_last = 0;
   logic [1:0] rx_gear_last = 2'd3;
   bit rx_gear_known = 0;
+  bit rx_heard = 0;
   realtime rx_last_edge = 0;
   realtime rx_launch = 0;
 
@@ -1736,11 +1746,21 @@ module ssic_partner
     rx_hibern8_last = hibern8;
     // compare enabled words only, because the last word before rx_enabled can be
     // sampled on the same edge that first resets rmmi_tx_gear
-    if (rx_gear_known && rx_gear != rx_gear_last && !hibern8) begin
-      fail($sformatf("gear changed from %0d to %0d outside hibernate", rx_gear_last, rx_gear));
+    if (rx_gear_known && rx_gear != rx_gear_last && rx_hibern8 != 4'b1111) begin
+      fail($sformatf("gear changed from %0d to %0d outside hibernate (hibernate %b)", rx_gear_last, rx_gear,
+                     rx_hibern8));
     end
     rx_gear_last = rx_gear;
     rx_gear_known = 1;
+
+    // the receiver loses a burst whose gear leaves its own
+    if (rx_heard && rx_gear != 2'(gear)) begin
+      note($sformatf("peer burst lost, its gear %0d against own gear %0d", rx_gear, gear));
+      if (parse_state != R_FRAME) begin
+        frame_cut();
+      end
+      rx_heard = 0;
+    end
 
     if (burst && !rx_burst_last) begin
       if (phy_ready != 4'b0000 || rx_word_index < ready_low_index + 2) begin
@@ -1752,7 +1772,10 @@ module ssic_partner
         prepare_count[lane] = 0;
         prepare_length[lane] = $urandom_range(prepare_min, prepare_max);
       end
-      if (link_state == L_U1 || link_state == L_U2 || link_state == L_U3 || link_state == L_GEAR) begin
+      rx_heard = rx_gear == 2'(gear);
+      if (!rx_heard) begin
+        note($sformatf("peer burst not received, its gear %0d against own gear %0d", rx_gear, gear));
+      end else if (link_state == L_U1 || link_state == L_U2 || link_state == L_U3 || link_state == L_GEAR) begin
         wake("peer started a burst");
       end
     end
@@ -1784,7 +1807,7 @@ module ssic_partner
       if (rx_word_state == W_LEAD && !allow_false_burst) begin
         fail("burst ended before its MK0 word");
       end
-      if (rx_word_state == W_ON) begin
+      if (rx_word_state == W_ON && rx_heard) begin
         if (parse_state != R_FRAME) begin
           frame_cut();
         end
@@ -1792,6 +1815,7 @@ module ssic_partner
           fail("peer ended its burst in U0");
         end
       end
+      rx_heard = 0;
       rx_word_state = W_OFF;
     end
     rx_burst_last = burst;
@@ -1846,7 +1870,7 @@ module ssic_partner
           if (marker) begin
             fail("MK0 inside a burst");
           end
-          if (!filler) begin
+          if (!filler && rx_heard) begin
             for (int i = 0; i < 8; i++) begin
               symbols[i] = {rx_ctrl[i % 4][i / 4], rx_data[i % 4][8 * (i / 4) +: 8]};
               key = scrambler_key(rx_lfsr);
