@@ -14,7 +14,10 @@ Rows 24 to 30 come from a review of the five repairs of release 1.2
 (specification, section RTL freeze), which ran after their RTL and bench
 steps were written and while the layout was built.
 Rows 24, 26 and 27 hold faults found by working the cases through the
-specification and the RTL; they were not simulated, and they are open.
+specification and the RTL.
+Rows 31 to 35 come from a review of the release 1.3 repair of row 24,
+which worked cases through the RTL by reasoning and in a scratch loopback
+bench of one block whose transmit lanes drive its own receive lanes.
 Checks that need a signal inside the block cannot be bench checks, because
 the same bench runs on the netlists, so those were run once with internal
 probes outside the bench and are named as such.
@@ -301,11 +304,15 @@ probes outside the bench and are named as such.
        change at gear 2, so neither receives the other's training sets and
        both restart Recovery every U0 recovery period until a core reset.
      - high
-     - Open. The behaviour predates release 1.2 and is outside its
-       repairs; the fix proposed is to keep a lone reset pending in the gear
-       change states and finish the agreed change.
-     - None yet (proposed: a gear change with ``rx_rst_n0`` and then
-       ``tx_rst_n`` pulsed while STATUS shows 6)
+     - Mended in release 1.3. A lone reset no longer ends the gear change
+       states, a tx reset in hibernate starts the hibernate time again,
+       the lane side takes a new gear only while the lanes hibernate, and
+       the change ends only once the lanes report the new gear
+       (specification, section Gear change).
+     - +test=gear, steps "lane reset at the burst end of a gear change to
+       HS-G2", "tx reset at the burst end of a gear change to HS-G1" and
+       "tx reset in hibernate before the gear change to HS-G2", which
+       failed on release 1.2's RTL
    * - 25
      - The lane reset row said that the MK0 of the partner's new burst
        realigns the lane, but a lane that leaves reset after that MK0 (its
@@ -355,3 +362,61 @@ probes outside the bench and are named as such.
      - low
      - Open. The repairs change no register, so ID was left as it is.
      - +test=registers reads ID after reset
+   * - 31
+     - The partner ends its TS2 exchange with a new gear agreed while this
+       side still sends TS2 (about one link latency later), and a lone
+       reset on this side arrives in that window.
+       This side starts Recovery at the old gear and the partner changes
+       gear, so both restart Recovery every U0 recovery period until a core
+       reset.
+     - medium
+     - Open. No rule at this side's end of the exchange can tell whether
+       the partner has ended its own, and one that commits earlier moves
+       the same split to the partner.
+       A fallback (return to the old gear when the first training at the
+       new one sees no burst for a U0 recovery period) would settle it and
+       is a change of the protocol, so it is left out.
+       The specification names the window (section Gear change).
+     - None
+   * - 32
+     - In the first version of the release 1.3 repair, the gear sent to
+       the lanes followed the gear that they reported.
+       A ``core_rst_n`` pulse shorter than a tx_wclk period at gear 1 could
+       pass unseen on tx_wclk, so ``rmmi_tx_gear`` stayed at 1 and STATUS
+       did not read 0x31 after the reset.
+     - medium
+     - Mended before release 1.3: from a core reset to the end of the
+       transmit FIFO flush the lanes are sent 0, which they take as gear 3
+       at once (specification, section Resets).
+     - A scratch loopback bench outside the testbench (1 to 20 ns pulses
+       at gear 1, all ending at gear 3); no bench step
+   * - 33
+     - In the same version, CONTROL[0] cleared a few ns into GEAR_HOLD sent
+       the old gear to the lanes after the new one, and the lanes took
+       both while hibernating, so this side ended at the old gear while
+       the partner changed.
+     - medium
+     - Mended before release 1.3: an agreed gear change ends before the
+       link is disabled (specification, section Gear change).
+     - The scratch loopback bench (CONTROL[0] cleared 0 to 20 ns into each
+       gear state); no bench step
+   * - 34
+     - A ``tx_rst_n`` pulse of about 1 ns as the lanes drain at the end of
+       a burst ends before the stall command reaches tx_wclk, so the
+       framers leave reset on the old burst command and start a burst of
+       filler before the scrambler is reseeded.
+       Seen in GEAR_STALL and, in release 1.2 already, in U0.
+     - low
+     - Open. Outside the gear change repair.
+       The filler burst carries no data and the runs that showed it ended
+       in U0 with nothing lost.
+     - The scratch loopback bench
+   * - 35
+     - The tx reset is asserted asynchronously and used as a synchronous
+       reset, so if it falls within the setup and hold window of the
+       tx_wclk edge that takes a new gear, ``rmmi_tx_gear`` can change on
+       the same edge on which ``rmmi_tx_hibern8`` falls.
+     - low
+     - Open. Found by reasoning and not simulated. A fix would put the
+       framers' reset behind one more tx_wclk flop.
+     - None

@@ -2129,6 +2129,16 @@ test, and is recorded in the run that made it.
      - A gained word whose next set reached some lanes before the wait
        limit started Recovery (design review, row 26), and the wider lane
        words filled the frozen core past its start at EB_DEPTH 24.
+   * - aca3bdc, 3930e03
+     - A lone reset no longer ends an agreed gear change, the lane side
+       takes a new gear only in hibernate and reports the gear in use, the
+       lanes are sent 0 (gear 3) from a core reset to the end of the
+       transmit FIFO flush, and a link disable waits for the end of a gear
+       change.
+     - A lone lane or tx reset in the gear change left the two sides at
+       different gears (design review, row 24), now three +test=gear steps
+       that failed before the change, and the review of the first version
+       found rows 32 and 33.
 
 Releases
 --------
