@@ -10,9 +10,9 @@ with twelve register file macros inside.
 Its ports and registers are specified in the interface specification, and its
 design, timing targets and floorplan in the specification.
 
-Release 1.2 is the current release, built from synthesis; the README names
-its commit. Its ports, pins, pin order, outline and scan ports are those of
-releases 1.0 and 1.1. The figures in these notes come from its release run
+Release 1.3 is the current release, built from synthesis, and it is not
+signed off; the README names its commit and says what is open. Its ports, pins, pin order, outline and scan ports are those of
+releases 1.0 to 1.2. The figures in these notes come from its release run
 (section Release views) unless a section names another run.
 
 Views
@@ -68,13 +68,13 @@ Release views
 -------------
 
 ``make views views-check views-selftest`` built every view of the table
-above from release 1.2's signed database and the parasitics of its sign-off
+above from release 1.3's signed database and the parasitics of its sign-off
 (``SIGNOFF PASS galliwasp``), and both checks and the self-test passed.
 The abstract matched the database in size and in all 626 pins, with 339
 signal pins on the east M4, 180 on the west M4, 77 on the north M5 and 28 on
 the south M5, 14 ``VDD`` and 15 ``VSS`` M9 straps each inside its pin, and
 every layer from M1 to M9 covered.
-The pins, their order and the outline are those of releases 1.0 and 1.1.
+The pins, their order and the outline are those of releases 1.0 to 1.2.
 The models differed from the block as follows (model slack less block slack,
 positive where the model is optimistic).
 
@@ -87,35 +87,35 @@ positive where the model is optimistic).
      - Setup, scan ports
      - Hold, scan ports
    * - ``func`` SS
-     - -1.8 to +7.9 ps
-     - -50.1 to +3.4 ps
-     - -3.4 to +14.4 ps
-     - -58.0 to +4.1 ps
+     - -1.8 to +8.5 ps
+     - -50.1 to +3.5 ps
+     - -4.7 to +12.2 ps
+     - -53.7 to +4.7 ps
    * - ``func`` TT
-     - -0.5 to +5.8 ps
-     - -36.7 to +1.4 ps
-     - -3.4 to +14.4 ps
-     - -45.8 to +4.1 ps
+     - -0.5 to +6.7 ps
+     - -35.9 to +1.5 ps
+     - -3.5 to +11.4 ps
+     - -40.5 to +4.4 ps
    * - ``func`` FF
-     - 0.0 to +5.1 ps
-     - -28.6 to +1.1 ps
-     - -3.2 to +14.4 ps
-     - -38.4 to +3.8 ps
+     - 0.0 to +6.0 ps
+     - -28.2 to +0.9 ps
+     - -3.3 to +11.1 ps
+     - -33.4 to +3.9 ps
    * - ``shift`` SS
-     - -1.8 to +7.9 ps
-     - -50.1 to +3.4 ps
-     - -3.4 to +14.4 ps
-     - -58.0 to +4.1 ps
+     - -1.9 to +8.5 ps
+     - -50.1 to +3.5 ps
+     - -4.7 to +12.2 ps
+     - -53.7 to +4.7 ps
    * - ``shift`` FF
-     - 0.0 to +5.1 ps
-     - -28.6 to +1.1 ps
-     - -3.2 to +14.4 ps
-     - -38.4 to +3.8 ps
+     - 0.0 to +6.0 ps
+     - -28.2 to +0.9 ps
+     - -3.3 to +11.1 ps
+     - -33.4 to +3.9 ps
 
-At the boundary, release 1.2's sign-off reads setup slack of +16.9 ps (func,
-slow corner, ``up_rxd_tready`` into upstream_rx) and hold slack of +0.9 ps
-(fast corner, ``scan_in[6]`` into the first flop of its chain), IR drop of
-1.48% and 1.21% and power of 103.4 mW (estimates).
+At the boundary, release 1.3's sign-off reads setup slack of +21.4 ps (func,
+slow corner, ``up_rxd_tready`` into upstream_rx) and hold slack of +3.7 ps
+(fast corner, ``scan_in[5]`` into the first flop of its chain), IR drop of
+1.47% and 1.21% and power of 103.4 mW (estimates).
 The elastic buffers are 20 words deep, so the scan chains are shorter than
 in releases 1.0 and 1.1 (section Test mode and scan).
 What the ports show for received framing sets and flagged symbols is in
@@ -181,7 +181,7 @@ the M1 and M2 rails.
 
 The block's static IR-drop budget is 3% of the supply on each rail (18.9 mV
 at 0.63 V), counted from its M9 pins.
-The release run measured 1.48% on ``VDD`` and 1.21% on ``VSS`` (estimate)
+The release run measured 1.47% on ``VDD`` and 1.21% on ``VSS`` (estimate)
 with every M9 strap fed along its whole length, taking the
 workload's power and 2.0 mW for each 128x64 macro and 1.2 mW for each 64x64
 macro.
@@ -240,17 +240,17 @@ upstream and register port budgets.
      - Mean arrival TT
      - Mean arrival FF
    * - ``core_clk``
-     - 256.7 ps
-     - 193.9 ps
-     - 158.7 ps
+     - 254.6 ps
+     - 192.5 ps
+     - 157.7 ps
    * - ``tx_wclk``
-     - 162.4 ps
-     - 120.2 ps
-     - 94.3 ps
+     - 162.0 ps
+     - 119.7 ps
+     - 96.2 ps
    * - ``rx_wclk0`` to ``rx_wclk3``
-     - 133.4 to 141.1 ps
-     - 101.2 to 107.2 ps
-     - 83.1 to 88.5 ps
+     - 129.8 to 143.5 ps
+     - 98.6 to 109.4 ps
+     - 81.1 to 90.3 ps
 
 Each is the mid-point of the early and late arrival at the register nearest
 the mean, which the release views' stand-alone SDCs of ``func`` give at each
@@ -271,37 +271,37 @@ slow corner, on the sign-off's extraction) gives the tree inside the block.
      - Skew
    * - ``core_clk`` RX region (gated)
      - 1,200
-     - 285.2 ps
-     - 15.6 ps
+     - 290.0 ps
+     - 17.3 ps
    * - ``core_clk`` TX region (gated)
      - 1,395
-     - 286.0 ps
-     - 13.9 ps
+     - 286.7 ps
+     - 17.7 ps
    * - ``core_clk`` BUF region (gated, with the 24 macro clock pins)
      - 1,950
-     - 307.3 ps
-     - 48.4 ps
+     - 318.1 ps
+     - 57.8 ps
    * - ``core_clk`` SM region (ungated)
-     - 722
-     - 295.2 ps
-     - 16.5 ps
+     - 734
+     - 281.8 ps
+     - 15.2 ps
    * - ``core_clk``, all
-     - 5,267
-     - 307.3 ps
-     - 48.4 ps
+     - 5,279
+     - 318.1 ps
+     - 57.8 ps
    * - ``tx_wclk``, all (ungated branch and four lane gates)
      - 132
-     - 187.3 ps
-     - 18.5 ps
+     - 186.7 ps
+     - 22.8 ps
    * - ``rx_wclk0`` to ``rx_wclk3``
      - 636 each
-     - 147.9 to 159.2 ps
-     - 7.2 to 12.5 ps
+     - 144.3 to 162.1 ps
+     - 8.8 to 14.6 ps
 
-4,545 of the 5,267 core_clk flops (86.3%) sit behind a regional gate.
+4,545 of the 5,279 core_clk flops (86.1%) sit behind a regional gate.
 Each gate's enable pin, the four lane gates' included, meets setup against
-its own gate's clock, by at least 156.6 ps on the regional gates and
-2,812 ps on the lane gates, and hold by at least 269.0 ps.
+its own gate's clock, by at least 202.6 ps on the regional gates and
+2,769 ps on the lane gates, and hold by at least 311.8 ps.
 The four lane gates share one enable net (``tx_fifo.lane_enable``), so the
 lanes are gated together.
 
@@ -463,28 +463,28 @@ because the scan flops have only an inverting output.
      - Flops
    * - ``scan_in[0]`` to ``scan_out[0]``
      - ``core_clk``
-     - 652
+     - 653
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``core_clk``
-     - 665
+     - 669
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``core_clk``
-     - 657
+     - 655
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``core_clk``
-     - 662
+     - 663
    * - ``scan_in[4]`` to ``scan_out[4]``
      - ``core_clk``
-     - 656
+     - 667
    * - ``scan_in[5]`` to ``scan_out[5]``
      - ``core_clk``
-     - 667
+     - 661
    * - ``scan_in[6]`` to ``scan_out[6]``
      - ``core_clk``
-     - 653
+     - 655
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``core_clk``
-     - 653
+     - 654
    * - ``scan_in[8]`` to ``scan_out[8]``
      - ``tx_wclk``
      - 130
@@ -493,7 +493,7 @@ because the scan flops have only an inverting output.
      - 634 each
 
 The chain lengths are those of the release run.
-The longest chain, 667 flops, shifts in 6.67 us at 100 MHz.
+The longest chain, 669 flops, shifts in 6.69 us at 100 MHz.
 Scan capture is not a separately timed mode.
 
 Register file macros

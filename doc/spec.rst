@@ -1985,8 +1985,8 @@ In ``shift`` every clock runs at 100 MHz, ``test_mode`` forces every gate open
 and bypasses the reset synchronizers, and ``scan_en`` selects the scan path.
 The chains are flushed by the project's own scan shift simulation.
 
-The table gives the chains as stitched at EB_DEPTH 20 in the release 1.2 build
-of commit 3a2efd9 (listing scan_chains.txt).
+The table gives the chains as stitched at EB_DEPTH 20 in the release 1.3 build
+(record release_1_3, listing scan_chains.txt).
 Each lane holds more flops than first planned, because its elastic buffer
 stores 20 words of 27 bits in flops.
 
@@ -2001,8 +2001,8 @@ stores 20 words of 27 bits in flops.
    * - ``scan_in[7:0]`` to ``scan_out[7:0]``
      - core_clk
      - 6,000
-     - 5,265
-     - 667
+     - 5,277
+     - 669
    * - ``scan_in[8]`` to ``scan_out[8]``
      - tx_wclk
      - 200
@@ -2014,7 +2014,7 @@ stores 20 words of 27 bits in flops.
      - 634 each
      - 634
 
-The longest chain (667 flops) shifts in 6.67 us at 100 MHz.
+The longest chain (669 flops) shifts in 6.69 us at 100 MHz.
 
 Sizing
 ------
@@ -2165,9 +2165,14 @@ Releases
      - The flow from synthesis of ``rtl/`` at 5e32126, which holds release
        1.1's change and the repairs of section RTL freeze, with EB_DEPTH 20,
        and the ECO stage's metal-free hold pass.
+   * - 1.3 (not signed off)
+     - 1d13f0f
+     - The flow from synthesis of ``rtl/`` at 3930e03, which adds the gear
+       change repair of section RTL freeze to release 1.2's RTL, and the
+       ECO stage's metal-free hold pass.
 
-Release 1.2 changes registers and their flops (wider word counts), so it is
-built anew and not made as an ECO.
+Releases 1.2 and 1.3 change registers and their flops, so each is built
+anew and not made as an ECO.
 The scripts, patches and sign-off configuration of release 1.1
 (``flow/eco_framing.mk`` and the scripts it names, ``eco/``,
 ``signoff/galliwasp_framing.toml``) run at commit 6ce8e51 and are outside the

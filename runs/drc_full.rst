@@ -174,6 +174,31 @@ inside one of the design's AO211x2_ASAP7_75t_SL cells (``_44474_``,
 ``_55714_``), the cell type that showed the rule in release 1.0 in its RVT
 flavour; whether the SLVT cell shows it when placed alone was not run.
 
+Result on the release 1.3 GDS
+-----------------------------
+
+``make drc`` (6 jobs) ran the same stage on release 1.3's signed GDS, built
+from synthesis (record release_1_3), and counted 121,752 markers in 19
+rules, every one of them named by the sign-off as broken by stock blocks
+too::
+
+    total 121752 markers in 48 windows, 258 rules checked, 182238 markers in the overlaps left to the neighbouring windows
+    DRC FAIL 121752 markers
+
+The sign-off's draw of 36 windows on the same GDS found 26,153 markers in
+18 of those rules and passed.
+
+Rule by rule, release 1.3 against release 1.2: V7.M8.AUX.2 40,572 (same),
+V4.M5.AUX.2 26,444 (same), V6.M7.AUX.2 16,240 (same), V2.M3.AUX.2 9,034
+(same), M1.S.2 8,335 (8,349), LIG.S.4-5 7,936 (7,924), V5.M6.AUX.2 5,534
+(5,719), LIG.LISD.S.7 3,264 (same), V1.S.4 1,583 (1,551), M4.S.5 1,142
+(1,082), V0.S.1 835 (same), M1.S.6 521 (455), M5.S.5 156 (162), GATE.S.1
+88 (33), M4.S.3 30 (24), M4.S.4 16 (12), LIG.SDT.S.8 12 (same),
+GATE.ACTIVE.S.4 9 (7), and M1.S.4-5 1, a rule that release 1.2 did not show
+and that the sign-off counts among those of stock blocks. The nine
+GATE.ACTIVE.S.4 markers and the M1.S.4-5 marker were not traced to their
+cells in this run.
+
 Not run
 -------
 

@@ -209,3 +209,19 @@ routing.
      - routing 0
      - 0 judged in the sign-off's draw; 121,719 with the deck over the whole die, all in rules that stock blocks break
      - 6,305.5 um2 of cells in a 158.42 x 106.34 um die
+   * - release_1_3 (aca3bdc)
+     - layout from synthesis of the first gear change repair, stopped in detailed routing because its review found two regressions (design review, rows 32 and 33)
+     - +2.2 (global route)
+     - 0
+     - +15.0 (global route)
+     - routing 0 at global route
+     - not finished
+     - not measured
+   * - release_1_3 (release 1.3)
+     - layout from synthesis at 3930e03, make signoff at the release commit: SIGNOFF FAIL (27 passed, gatesim failed on one bench step's precondition from seed3), every own check, views and both view checks passed; release run not made
+     - +21.4 (sign-off, slow corner)
+     - 0
+     - +3.7 (sign-off, fast corner)
+     - routing 0
+     - 0 judged in the sign-off's draw; 121,752 with the deck over the whole die, all in rules that stock blocks break
+     - 6,310.9 um2 of cells in a 158.42 x 106.34 um die
