@@ -179,6 +179,9 @@ module link_state #(
   logic       training_done;
   logic       config_done;
   logic       gear_agreed;
+  logic [1:0] gear_before;
+  logic       gear_unconfirmed;
+  logic       gear_fallback;
 
   // lane status
   // both status bits cross from tx_wclk on their own synchronizers, so a
@@ -370,8 +373,15 @@ module link_state #(
 
       // training that stalls for a U0 recovery period starts Recovery again with
       // a new burst, because a lane that lost its MK0 realigns only at a burst start
+      // training after a gear change that has received no burst for a U0
+      // recovery period returns to the gear from before the change, because
+      // the partner may have ended its exchange without the change
       RECOVERY_ACTIVE: begin
-        if (lone_reset | u0_recovery_timeout) begin
+        if (lone_reset) begin
+          state_next = RECOVERY_STALL;
+        end else if (u0_recovery_timeout & gear_unconfirmed) begin
+          state_next = GEAR_STALL;
+        end else if (u0_recovery_timeout) begin
           state_next = RECOVERY_STALL;
         end else if (training_done) begin
           state_next = RECOVERY_CONFIG;
@@ -559,7 +569,32 @@ module link_state #(
     if (reset) begin
       link_gear <= 2'd3;
     end else if ((state == GEAR_HIBERNATE) & (state_next == GEAR_HOLD)) begin
-      link_gear <= ts_gear;
+      link_gear <= gear_fallback ? gear_before : ts_gear;
+    end
+  end
+
+  // the gear from before an agreed change, and whether a burst has been
+  // received since the change. a fallback is not itself confirmed, so the
+  // two sides never pass each other on the way back.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gear_before <= 2'd3;
+      gear_fallback <= 1'b0;
+    end else if ((state_next == GEAR_STALL) & (state != GEAR_STALL)) begin
+      gear_fallback <= state == RECOVERY_ACTIVE;
+      if (state != RECOVERY_ACTIVE) begin
+        gear_before <= link_gear;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      gear_unconfirmed <= 1'b0;
+    end else if ((state == GEAR_HOLD) & (state_next != GEAR_HOLD) & (state_next != GEAR_HIBERNATE)) begin
+      gear_unconfirmed <= ~gear_fallback & ~(|rx_lane_burst);
+    end else if ((|rx_lane_burst) | (state_next == GEAR_STALL)) begin
+      gear_unconfirmed <= 1'b0;
     end
   end
 
