@@ -179,9 +179,8 @@ module link_state #(
   logic       training_done;
   logic       config_done;
   logic       gear_agreed;
-  logic [1:0] gear_before;
-  logic       gear_unconfirmed;
-  logic       gear_fallback;
+  logic       gear_return;
+  logic       training_timeout;
 
   // lane status
   // both status bits cross from tx_wclk on their own synchronizers, so a
@@ -372,14 +371,14 @@ module link_state #(
       end
 
       // training that stalls for a U0 recovery period starts Recovery again with
-      // a new burst, because a lane that lost its MK0 realigns only at a burst start
-      // training after a gear change that has received no burst for a U0
-      // recovery period returns to the gear from before the change, because
-      // the partner may have ended its exchange without the change
+      // a new burst, because a lane that lost its MK0 realigns only at a burst
+      // start. at a gear other than 3 it returns to gear 3 instead, because the
+      // partner may have ended its TS2 exchange on the other side of a gear
+      // change, and gear 3 is left only by a change that both sides agree.
       RECOVERY_ACTIVE: begin
         if (lone_reset) begin
           state_next = RECOVERY_STALL;
-        end else if (u0_recovery_timeout & gear_unconfirmed) begin
+        end else if (training_timeout) begin
           state_next = GEAR_STALL;
         end else if (u0_recovery_timeout) begin
           state_next = RECOVERY_STALL;
@@ -389,7 +388,11 @@ module link_state #(
       end
 
       RECOVERY_CONFIG: begin
-        if (lone_reset | u0_recovery_timeout) begin
+        if (lone_reset) begin
+          state_next = RECOVERY_STALL;
+        end else if (training_timeout) begin
+          state_next = GEAR_STALL;
+        end else if (u0_recovery_timeout) begin
           state_next = RECOVERY_STALL;
         end else if (config_done & gear_agreed) begin
           state_next = GEAR_STALL;
@@ -569,32 +572,17 @@ module link_state #(
     if (reset) begin
       link_gear <= 2'd3;
     end else if ((state == GEAR_HIBERNATE) & (state_next == GEAR_HOLD)) begin
-      link_gear <= gear_fallback ? gear_before : ts_gear;
+      link_gear <= gear_return ? 2'd3 : ts_gear;
     end
   end
 
-  // the gear from before an agreed change, and whether a burst has been
-  // received since the change. a fallback is not itself confirmed, so the
-  // two sides never pass each other on the way back.
+  assign training_timeout = u0_recovery_timeout & (link_gear != 2'd3);
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      gear_before <= 2'd3;
-      gear_fallback <= 1'b0;
+      gear_return <= 1'b0;
     end else if ((state_next == GEAR_STALL) & (state != GEAR_STALL)) begin
-      gear_fallback <= state == RECOVERY_ACTIVE;
-      if (state != RECOVERY_ACTIVE) begin
-        gear_before <= link_gear;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      gear_unconfirmed <= 1'b0;
-    end else if ((state == GEAR_HOLD) & (state_next != GEAR_HOLD) & (state_next != GEAR_HIBERNATE)) begin
-      gear_unconfirmed <= ~gear_fallback & ~(|rx_lane_burst);
-    end else if ((|rx_lane_burst) | (state_next == GEAR_STALL)) begin
-      gear_unconfirmed <= 1'b0;
+      gear_return <= training_timeout;
     end
   end
 
