@@ -297,6 +297,9 @@ Unmapped addresses read 0 and ignore writes.
        With the link disabled the lanes stall and STATUS shows 0, and queued
        headers wait until the link is enabled again.
        A gear change under way ends before the link is disabled.
+       A disable in the TS2 exchange of a gear change that the partner has
+       ended costs the time of a split once the link is enabled again
+       (specification, section Gear change).
    * - 0x08
      - COMMAND
      - WO, reads 0
@@ -338,6 +341,9 @@ Unmapped addresses read 0 and ignore writes.
        cover the time by which the partner enters hibernate later than this
        side.
        With less, the gear change can cost one U0 recovery period.
+       It must be well below the partner's U0 recovery period, or the
+       partner returns to gear 3 before this side trains at the new gear
+       (specification, section Gear change).
        Hibernate also lasts until the lanes report the new gear, about four
        tx_wclk cycles of the old gear after it is set.
    * - 0x40

@@ -172,12 +172,15 @@ calls for (section Gear change).
        error.
      - ``tx_reset_seen`` sends the link to Recovery, in a gear change once
        the change has ended.
+       A reset in the TS2 exchange of a gear change that the partner has
+       ended costs the time of a split (section Gear change).
        The header sequence advertisement acknowledges what was received,
        every unacknowledged header is resent with its payload, and the
        credit advertisement restores the credits.
      - The rise of ``lane_reset_seen`` sends the link to Recovery in every
        link state but disabled, in a gear change once the change has ended,
-       and Recovery ends as after a tx reset.
+       and Recovery ends as after a tx reset, a reset in the TS2 exchange of
+       a gear change included.
        No state waits for the lane to leave reset, because its clock can be
        stopped until this side's burst wakes the partner.
        The partner sees TS1 and enters Recovery, and the MK0 of its new burst
@@ -185,7 +188,8 @@ calls for (section Gear change).
        When lane i leaves reset after that MK0 has passed (its clock
        restarted by a burst already under way, a reset during Recovery, or
        one longer than the burst start), both sides start Recovery again one
-       U0 recovery period later, as in the row below.
+       U0 recovery period later, as in the row below, at a gear other than 3
+       by way of gear 3 (section Gear change).
    * - First cycle after the reset
      - A valid or request raised then is held off until the core leaves
        reset two core_clk edges later, and is then taken normally.
@@ -1027,13 +1031,31 @@ RECOVERY_COUNT counts it once.
 A tx reset takes the lanes out of hibernate, so they enter it again when the
 reset ends, and the hibernate time starts again.
 A lane that lost its MK0 to the reset realigns one U0 recovery period later,
-as after any lane reset.
+as after any lane reset, by way of gear 3 as described below, and the link
+then ends at the new gear.
 For the same reason, CONTROL[0] cleared during a gear change disables the link
 only when the change ends.
-A lone reset while this side still sends TS2 still starts Recovery at the old
-gear, even when the partner has already ended its own exchange and changes
-gear, and the two sides then stay at different gears until a core reset
-(Galliwasp-SSIC design review, row 31).
+A lone reset or a link disable while this side still sends TS2 starts
+Recovery (or disables the link) at the old gear, even when the partner has
+already ended its own exchange and changes gear, since no rule at one side's
+end of the exchange can tell whether the other side has ended its own.
+Gear 3 is therefore the gear that both sides return to.
+Training at a gear other than 3 that has not ended when the U0 recovery
+period expires does not start Recovery again at that gear.
+The side ends its burst, hibernates and drives gear 3 in ``rmmi_tx_gear`` as
+in a gear change, with STATUS showing 6, and trains again at gear 3.
+Gear 3 is left only by a change that both sides agree, so two sides at
+different gears meet at gear 3, where the training sets still carry the
+target gear and the change is made again.
+A lane that lost its MK0 to a reset at a gear other than 3 realigns in the
+same way, and the link changes back to that gear.
+The return and the change made again each enter Recovery once more, so
+RECOVERY_COUNT counts two more entries on a side that returns.
+A split costs at most the two sides' U0 recovery periods, three hibernate
+times and 2 us beyond a plain gear change.
+The hibernate time of each side must be well below the U0 recovery period
+of the other, or a side that leaves hibernate first returns to gear 3 before
+the other trains, and the change is made again and again.
 
 Timers
 ~~~~~~
@@ -1053,7 +1075,8 @@ The tick values are in registers, in core cycles.
      - 1 ms
      - the link goes to Recovery when no link command has been received for
        the period, and Recovery starts again when its TS1 and TS2 phases
-       have lasted the period
+       have lasted the period, at a gear other than 3 after a return to
+       gear 3 (section Gear change)
    * - pending header
      - 3 us
      - the link goes to Recovery when headers have been unacknowledged for the
@@ -2139,6 +2162,12 @@ test, and is recorded in the run that made it.
        different gears (design review, row 24), now three +test=gear steps
        that failed before the change, and the review of the first version
        found rows 32 and 33.
+   * - f92424d
+     - A side whose training after a gear change has received no burst for
+       a U0 recovery period returns to the gear from before the change.
+     - A lone reset or a link disable on one side as the other ended its
+       TS2 exchange left the two sides at different gears (design review,
+       row 31), now +test=gear steps that failed before the change.
 
 Releases
 --------
