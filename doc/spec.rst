@@ -2162,12 +2162,13 @@ test, and is recorded in the run that made it.
        different gears (design review, row 24), now three +test=gear steps
        that failed before the change, and the review of the first version
        found rows 32 and 33.
-   * - f92424d
-     - A side whose training after a gear change has received no burst for
-       a U0 recovery period returns to the gear from before the change.
+   * - f92424d, 80e5d70
+     - Training at a gear other than 3 that stalls for a U0 recovery period
+       returns to gear 3.
      - A lone reset or a link disable on one side as the other ended its
        TS2 exchange left the two sides at different gears (design review,
-       row 31), now +test=gear steps that failed before the change.
+       row 31), now +test=gear steps that failed before the change, and the
+       review of the first version found rows 36 to 38.
 
 Releases
 --------
