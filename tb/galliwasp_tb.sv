@@ -2159,6 +2159,22 @@ module galliwasp_tb;
     step = "tx reset in hibernate before the gear change to HS-G2";
     reset_in_gear_change(GEAR_TX_RESET_IN_HIBERNATE, 2, 9.6ns);
 
+    // a shorter U0 recovery period keeps the split steps short, and stays above every hibernate time they draw
+    reg_write_value(U0_RECOVERY_TICKS, 32'd9000);
+    partner.recovery_time = 9000 * core_period;
+
+    step = "lane reset after the partner ended the exchange to HS-G2";
+    split_gear_change(SPLIT_LANE_RESET, 2);
+
+    step = "tx reset after the partner ended the exchange to HS-G1";
+    split_gear_change(SPLIT_TX_RESET, 1);
+
+    step = "link disabled after the partner ended the exchange to HS-G2";
+    split_gear_change(SPLIT_DISABLE, 2);
+
+    step = "partner reset after this side ended the exchange to HS-G1";
+    split_gear_change(SPLIT_PARTNER_RESET, 1);
+
     check_idle_status();
     finish();
   endtask
@@ -2182,6 +2198,26 @@ module galliwasp_tb;
     gear_sampled = rmmi_tx_gear;
   end
 
+  // data packets still queued in both directions
+  function automatic void check_data_queued();
+    int outgoing;
+    int incoming;
+    outgoing = 0;
+    incoming = 0;
+    foreach (partner.expected[i]) begin
+      outgoing += partner.expected[i].is_data();
+    end
+    for (int i = tx_header_next; i < tx_packets.size(); i++) begin
+      outgoing += tx_packets[i].is_data();
+    end
+    foreach (partner.send_queue[i]) begin
+      incoming += partner.send_queue[i].is_data();
+    end
+    if (outgoing == 0 || incoming == 0) begin
+      fail($sformatf("%0d data packets to the partner and %0d from it still queued at the reset", outgoing, incoming));
+    end
+  endfunction
+
   // a lone reset after the training has agreed the new gear, in mid-traffic, from gear 3 and back
   task automatic reset_in_gear_change(input int kind, input int new_gear, input realtime width);
     logic [31:0] status;
@@ -2193,8 +2229,6 @@ module galliwasp_tb;
     int cut_before;
     int bad_before;
     int recoveries;
-    int outgoing;
-    int incoming;
 
     $display("%0.0f ps: %s", $realtime / 1ps, step);
     if (rmmi_tx_gear != 2'd3 || partner.gear != 3) begin
@@ -2232,6 +2266,9 @@ module galliwasp_tb;
         fail($sformatf("hibernate %b and rmmi_tx_gear %0d where the reset goes, %0d edges after hibernate entry",
                        rmmi_tx_hibern8, rmmi_tx_gear, gear_change_edges[3] - 3));
       end
+      // more payloads both ways, queued in hibernate so that they wait for the reset whatever the earlier
+      // traffic did, because a netlist started from other values can drain that traffic before the change
+      queue_both(2, 100, 200, 1024);
     end else begin
       // the burst end seen with STATUS at 6, and not that of the Recovery before the training
       forever begin
@@ -2264,21 +2301,7 @@ module galliwasp_tb;
       tx_rst_n = 1'b1;
     end
 
-    // data packets still queued in both directions
-    outgoing = 0;
-    incoming = 0;
-    foreach (partner.expected[i]) begin
-      outgoing += partner.expected[i].is_data();
-    end
-    for (int i = tx_header_next; i < tx_packets.size(); i++) begin
-      outgoing += tx_packets[i].is_data();
-    end
-    foreach (partner.send_queue[i]) begin
-      incoming += partner.send_queue[i].is_data();
-    end
-    if (outgoing == 0 || incoming == 0) begin
-      fail($sformatf("%0d data packets to the partner and %0d from it still queued at the reset", outgoing, incoming));
-    end
+    check_data_queued();
 
     // the hibernate time, started again after a tx reset, and then training that ends within one U0 recovery
     // period or starts again, which a lane that lost its MK0 needs once. 1 us covers the stall, the entry into
@@ -2319,6 +2342,241 @@ module galliwasp_tb;
     reg_write_value(COMMAND, 32'h0000_0010);
     wait_time(200ns);
     wait_u0(10us);
+    if (rmmi_tx_gear != 2'd3 || partner.gear != 3) begin
+      fail($sformatf("gears %0d and %0d after the change back to 3", rmmi_tx_gear, partner.gear));
+    end
+    exchange(2);
+    counters_expected[C_RECOVERY] += 2;
+  endtask
+
+  localparam int SPLIT_LANE_RESET = 0;
+  localparam int SPLIT_TX_RESET = 1;
+  localparam int SPLIT_DISABLE = 2;
+  localparam int SPLIT_PARTNER_RESET = 3;
+
+  // rmmi_tx_gear values in the order taken
+  int gear_history[$];
+  realtime gear_history_at[$];
+
+  always @(rmmi_tx_gear) begin
+    gear_history.push_back(int'(rmmi_tx_gear));
+    gear_history_at.push_back($realtime);
+  end
+
+  // one side ends the TS2 exchange of a gear change from gear 3 and changes gear, and the other starts again at
+  // gear 3. the side that changed returns to gear 3 when its training stalls, and the change is made again.
+  task automatic split_gear_change(input int kind, input int new_gear);
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] return_status;
+    realtime start;
+    realtime read_start;
+    realtime bound;
+    realtime elapsed;
+    int hibernate_ticks;
+    int lane;
+    int offset;
+    int cut_before;
+    int bad_before;
+    int returns_before;
+    int recovery_before;
+    int entries;
+    bit return_read;
+    int gears_expected[$];
+
+    $display("%0.0f ps: %s", $realtime / 1ps, step);
+    if (rmmi_tx_gear != 2'd3 || partner.gear != 3) begin
+      fail($sformatf("gears %0d and %0d before the step, expected 3", rmmi_tx_gear, partner.gear));
+    end
+    hibernate_ticks = $urandom_range(1000, 3000);
+    reg_write_value(HIBERNATE_TICKS, 32'(hibernate_ticks));
+    partner.hibernate_time = hibernate_ticks * core_period;
+    cut_before = partner.cut_received;
+    bad_before = rx_bad_payloads;
+    returns_before = partner.gear_returns;
+    reg_read(RECOVERY_COUNT, value);
+    recovery_before = int'(value);
+    queue_both(6, 70, 200, 1024);
+    wait_time(300ns);
+
+    // the partner's burst carries TS2 only, so this side ends first, or the partner's TS2 phase starts late, so
+    // the partner ends first
+    if (kind == SPLIT_PARTNER_RESET) begin
+      partner.late_burst_delay = $urandom_range(100, 300) * 1ns;
+      partner.reset_before_exchange_end = 1;
+    end else begin
+      partner.late_ts2_delay = $urandom_range(0, 100) * 1ns;
+    end
+    gear_history.delete();
+    gear_history_at.delete();
+    partner.target_gear = new_gear;
+    reg_write_value(CONTROL, {28'h0, 2'(new_gear), 2'b11});
+    reg_write_value(COMMAND, 32'h0000_0010);
+
+    // payloads queued once both sides train wait for the end of the step
+    start = $realtime;
+    while (partner.link_state != partner.L_RECOVERY) begin
+      cycles(1);
+      if ($realtime - start > 2us) begin
+        fail("the partner did not enter Recovery for the gear change");
+      end
+    end
+    queue_both(2, 100, 200, 1024);
+
+    if (kind == SPLIT_PARTNER_RESET) begin
+      @(partner.exchange_reset);
+      start = $realtime;
+      check_data_queued();
+
+      // this side changes gear while the partner trains at gear 3
+      while (rmmi_tx_gear != 2'(new_gear)) begin
+        cycles(10);
+        if ($realtime - start > hibernate_ticks * core_period + 2us) begin
+          fail($sformatf("precondition: rmmi_tx_gear still %0d after the partner's reset, so this side had not ended its exchange",
+                         rmmi_tx_gear));
+        end
+      end
+      reg_read(STATUS, status);
+      if (status[3:0] != 4'd6 || partner.gear != 3 || partner.link_state != partner.L_RECOVERY) begin
+        fail($sformatf("precondition: STATUS %08h at rmmi_tx_gear %0d, partner at gear %0d in %s", status, rmmi_tx_gear,
+                       partner.gear, partner.state_name(partner.link_state)));
+      end
+    end else begin
+      @(partner.final_ts2);
+      offset = $urandom_range(0, 2500);
+      #(offset * 1ps);
+
+      // the partner has received eight TS2 and sent its sixteenth, and this side still sends TS2
+      if (partner.ts2_run < 8 || partner.peer_ts_gear != new_gear || $realtime - partner.last_ts2_received > 10ns
+          || rmmi_tx_burst != 4'b1111 || rmmi_tx_hibern8 != 4'b0000) begin
+        fail($sformatf("precondition: partner received %0d TS2 at gear %0d, the last %0.1f ns ago, and this side drives burst %b hibernate %b",
+                       partner.ts2_run, partner.peer_ts_gear, ($realtime - partner.last_ts2_received) / 1ns,
+                       rmmi_tx_burst, rmmi_tx_hibern8));
+      end
+      check_data_queued();
+
+      case (kind)
+        SPLIT_LANE_RESET: begin
+          lane = $urandom_range(0, 3);
+          $display("%0.0f ps: rx_rst_n%0d low %0d ps after the partner's sixteenth TS2", $realtime / 1ps, lane, offset);
+          rx_rst_n[lane] = 1'b0;
+          #(2.9ns);
+          rx_rst_n[lane] = 1'b1;
+        end
+        SPLIT_TX_RESET: begin
+          $display("%0.0f ps: tx_rst_n low %0d ps after the partner's sixteenth TS2", $realtime / 1ps, offset);
+          tx_rst_n = 1'b0;
+          #(7.3ns);
+          tx_rst_n = 1'b1;
+        end
+        default: begin
+          $display("%0.0f ps: CONTROL[0] write started %0d ps after the partner's sixteenth TS2", $realtime / 1ps, offset);
+          // disabled at once and at gear 3, because no gear change is under way here
+          reg_write_value(CONTROL, {28'h0, 2'(new_gear), 2'b10});
+          reg_read(STATUS, status);
+          if (status[5:0] != 6'h30) begin
+            fail($sformatf("precondition: STATUS %08h after CONTROL[0] was cleared, expected disabled at gear 3", status));
+          end
+          wait_time(1us);
+          reg_write_value(CONTROL, {28'h0, 2'(new_gear), 2'b11});
+        end
+      endcase
+      start = $realtime;
+
+      // the partner changes gear while this side trains at gear 3
+      while (partner.gear != new_gear) begin
+        cycles(10);
+        if ($realtime - start > hibernate_ticks * core_period + 2us) begin
+          fail($sformatf("precondition: the partner is at gear %0d in %s and did not change gear", partner.gear,
+                         partner.state_name(partner.link_state)));
+        end
+      end
+      reg_read(STATUS, status);
+      if (status[5:0] != 6'h31 || rmmi_tx_gear != 2'd3) begin
+        fail($sformatf("precondition: STATUS %08h and rmmi_tx_gear %0d when the partner changed gear, expected Recovery at gear 3",
+                       status, rmmi_tx_gear));
+      end
+    end
+
+    // a plain gear change, with 1 us for its stall, burst start and training, and the split's two U0 recovery
+    // periods, three hibernate times and 2 us
+    bound = (2 * 9000 + 4 * hibernate_ticks) * core_period + 3us;
+    status = 0;
+    return_read = 0;
+    while (partner.link_state != partner.L_U0 || !partner.peer_in_u0 || status[3:0] != 4'd2) begin
+      cycles(20);
+      read_start = $realtime;
+      reg_read(STATUS, status);
+      if (!return_read && gear_history.size() >= 2 && read_start > gear_history_at[1]) begin
+        return_read = 1;
+        return_status = status;
+      end
+      if ($realtime - start > bound) begin
+        fail($sformatf("link not back in U0 %0.1f us after the split: STATUS %08h, rmmi_tx_gear %0d, partner at gear %0d in %s after %0d returns",
+                       bound / 1us, status, rmmi_tx_gear, partner.gear, partner.state_name(partner.link_state),
+                       partner.gear_returns - returns_before));
+      end
+    end
+    elapsed = $realtime - start;
+
+    // the change is made again, so both sides end at the new gear
+    if (rmmi_tx_gear != 2'(new_gear) || partner.gear != new_gear || status[5:4] != 2'(new_gear)) begin
+      fail($sformatf("gear %0d on rmmi_tx_gear, %0d at the partner and %0d in STATUS after a change to %0d",
+                     rmmi_tx_gear, partner.gear, status[5:4], new_gear));
+    end
+    if (kind == SPLIT_PARTNER_RESET) begin
+      gears_expected = '{new_gear, 3, new_gear};
+      if (partner.gear_returns != returns_before) begin
+        fail($sformatf("the partner returned %0d times without having changed gear", partner.gear_returns - returns_before));
+      end
+      if (!return_read || return_status[5:0] != 6'h36) begin
+        fail($sformatf("STATUS %08h after rmmi_tx_gear returned to 3, expected the gear change state at gear 3",
+                       return_status));
+      end
+    end else begin
+      gears_expected = '{new_gear};
+      if (partner.gear_returns != returns_before + 1) begin
+        fail($sformatf("the partner returned %0d times, expected once", partner.gear_returns - returns_before));
+      end
+    end
+    if (gear_history != gears_expected) begin
+      fail($sformatf("rmmi_tx_gear took %p, expected %p", gear_history, gears_expected));
+    end
+
+    // Recovery is entered for the command and after the change made again, once more when the link is enabled
+    // again, and after this side's own change and after its return
+    entries = kind == SPLIT_DISABLE ? 3 : kind == SPLIT_PARTNER_RESET ? 4 : 2;
+    reg_read(RECOVERY_COUNT, value);
+    $display("%0.0f ps: U0 at gear %0d %0.2f us after the split (bound %0.2f us, HIBERNATE_TICKS %0d), RECOVERY_COUNT +%0d, %0d partner returns",
+             $realtime / 1ps, new_gear, elapsed / 1us, bound / 1us, hibernate_ticks, int'(value) - recovery_before,
+             partner.gear_returns - returns_before);
+
+    drain(40us);
+    if (partner.cut_received - cut_before > 1 || rx_bad_payloads - bad_before > 1) begin
+      fail($sformatf("the gear change cost %0d transmitted and %0d received payloads", partner.cut_received - cut_before,
+                     rx_bad_payloads - bad_before));
+    end
+    counters_expected[C_RECOVERY] += entries;
+    if (kind == SPLIT_LANE_RESET) begin
+      reg_read(LANE_ERRORS, value);
+      counters_expected[C_LANE] = int'(value);
+    end
+    // the partner's burst after its reset is lost on each lane as this side's gear changes, at words that the
+    // lane skew sets apart, and the deskew can take that ragged end for one lost word
+    if (kind == SPLIT_PARTNER_RESET) begin
+      reg_read(LANE_ERRORS, value);
+      if (value != 0 && value != 2) begin
+        fail($sformatf("LANE_ERRORS is %0d, expected 0 or 2", value));
+      end
+      counters_expected[C_LANE] = int'(value);
+    end
+    check_counters();
+
+    partner.target_gear = 3;
+    reg_write_value(CONTROL, 32'h0000_000F);
+    reg_write_value(COMMAND, 32'h0000_0010);
+    wait_time(200ns);
+    wait_u0(20us);
     if (rmmi_tx_gear != 2'd3 || partner.gear != 3) begin
       fail($sformatf("gears %0d and %0d after the change back to 3", rmmi_tx_gear, partner.gear));
     end
@@ -3010,7 +3268,7 @@ module galliwasp_tb;
   // watchdog
   initial begin
     realtime limit;
-    limit = 150us;
+    limit = $test$plusargs("test=gear") ? 300us : 150us;
     #(limit);
     fail($sformatf("watchdog after %0.0f ps", limit / 1ps));
   end

@@ -71,6 +71,9 @@ module ssic_partner
   logic [3:0] ready_force = 4'b0000;
   int training_set_error = 0;
   bit log_lcmds = 0;
+  realtime late_ts2_delay = -1ns;
+  realtime late_burst_delay = -1ns;
+  bit reset_before_exchange_end = 0;
 
   // results, read by the testbench
   int recoveries = 0;
@@ -84,6 +87,7 @@ module ssic_partner
   int headers_sent = 0;
   int cut_received = 0;
   int gear_changes = 0;
+  int gear_returns = 0;
   realtime ack_latency = 0;
   int ack_samples = 0;
   realtime data_header_times[$];
@@ -94,6 +98,11 @@ module ssic_partner
   int symbol_faults_sent = 0;
   int damages_sent = 0;
   logic [10:0] lcmds_logged[$];
+  realtime last_ts2_received = 0;
+  int final_ts2_count = 0;
+  event final_ts2;
+  int exchange_resets = 0;
+  event exchange_reset;
 
   // scoreboard queues
   ssic_packet send_queue[$];
@@ -188,6 +197,10 @@ module ssic_partner
   bit tolerate_ts2 = 0;
   realtime training_since = 0;
   realtime gear_wake_at = 0;
+  realtime ts2_seen_at = 0;
+  realtime training_heard_at = 0;
+  bit peer_may_change = 0;
+  int hibernate_gear = 3;
   bit link_reset_pending = 0;
   realtime link_reset_time = 0;
 
@@ -338,6 +351,7 @@ module ssic_partner
   function automatic void enter_u0();
     int advertised;
     link_state = L_U0;
+    peer_may_change = 0;
     epoch++;
     tolerate_ts2 = 1;
     await_advertisement = 1;
@@ -385,9 +399,12 @@ module ssic_partner
   endfunction
 
   function automatic void wake(input string reason);
-    if (link_state == L_GEAR && gear != target_gear) begin
-      gear = target_gear;
-      gear_changes++;
+    if (link_state == L_GEAR) begin
+      if (gear != hibernate_gear) begin
+        gear = hibernate_gear;
+        gear_changes++;
+      end
+      peer_may_change = 0;
     end
     tx_hibern8 = 0;
     framer_count = 0;
@@ -623,6 +640,18 @@ module ssic_partner
     return -1;
   endfunction
 
+  // a TS2 phase held back until some time after the peer's first TS2
+  function automatic bit ts2_phase_due();
+    if (late_ts2_delay < 0) begin
+      return 1;
+    end
+    if (!ts2_seen || $realtime < ts2_seen_at + late_ts2_delay) begin
+      return 0;
+    end
+    late_ts2_delay = -1ns;
+    return 1;
+  endfunction
+
   function automatic void build_frame();
     ssic_packet packet;
     frame.delete();
@@ -637,7 +666,15 @@ module ssic_partner
 
     if (link_state == L_RECOVERY) begin
       if (ts_run >= 8 && ts2_run >= 8 && ts2_sent >= 16) begin
+        if (reset_before_exchange_end) begin
+          reset_before_exchange_end = 0;
+          exchange_resets++;
+          -> exchange_reset;
+          enter_recovery("lone reset just before the end of the exchange");
+          return;
+        end
         if (peer_ts_gear == target_gear && target_gear != gear) begin
+          hibernate_gear = target_gear;
           link_state = L_GEAR;
           gear_wake_at = $realtime + hibernate_time;
           note($sformatf("gear change to %0d, hibernating", target_gear));
@@ -645,10 +682,14 @@ module ssic_partner
         end
         enter_u0();
       end else begin
-        if (ts_run >= 8) begin
+        if (ts_run >= 8 && ts2_phase_due()) begin
           push_ts_frame(TS2_ID, target_gear);
           if (ts2_seen) begin
             ts2_sent++;
+            if (ts2_sent == 16 && ts2_run >= 8) begin
+              final_ts2_count++;
+              -> final_ts2;
+            end
           end
         end else begin
           push_ts_frame(TS1_ID, target_gear);
@@ -853,7 +894,14 @@ module ssic_partner
     return 1;
   endfunction
 
+  // a Recovery burst held back until some time after eight training sets have arrived, so that it carries TS2 only
   function automatic bit wants_burst();
+    if (link_state == L_RECOVERY && late_burst_delay >= 0) begin
+      if (ts_run < 8 || $realtime < training_heard_at + late_burst_delay) begin
+        return 0;
+      end
+      late_burst_delay = -1ns;
+    end
     return link_state == L_RECOVERY || link_state == L_U0;
   endfunction
 
@@ -936,8 +984,8 @@ module ssic_partner
           if ((link_state == L_U2 || link_state == L_U3 || link_state == L_GEAR) && framer_count > hibernate_words) begin
             tx_hibern8 = 1;
           end
-          if (link_state == L_GEAR && tx_hibern8 && gear != target_gear) begin
-            gear = target_gear;
+          if (link_state == L_GEAR && tx_hibern8 && gear != hibernate_gear) begin
+            gear = hibernate_gear;
             gear_changes++;
           end
         end
@@ -1515,7 +1563,19 @@ module ssic_partner
     end
     ts_run++;
     ts2_run = ts2 ? ts2_run + 1 : 0;
+    if (ts_run == 8) begin
+      training_heard_at = $realtime;
+    end
+    if (ts2 && !ts2_seen) begin
+      ts2_seen_at = $realtime;
+    end
+    if (ts2) begin
+      last_ts2_received = $realtime;
+    end
     ts2_seen = ts2_seen || ts2;
+    if (ts2_run >= 8 && ts_gear == target_gear && target_gear != gear) begin
+      peer_may_change = 1;
+    end
   endfunction
 
   function automatic void receive_lcmd(input logic [10:0] value, input bit live);
@@ -1737,9 +1797,11 @@ module ssic_partner
     if (trace && (burst != rx_burst_last || hibern8 != rx_hibern8_last)) begin
       note($sformatf("peer burst %b hibernate %b", burst, hibern8));
     end
+    // in Recovery the peer may hibernate once it can have agreed a gear change, which a lone reset here does not
+    // take back, or when it returns to gear 3 from a gear at which nothing reached this side
     if (hibern8 && !rx_hibern8_last) begin
       if (!(link_state == L_U2 || link_state == L_U3 || link_state == L_GEAR
-            || (link_state == L_RECOVERY && ts2_run >= 8 && peer_ts_gear == target_gear && target_gear != gear))) begin
+            || (link_state == L_RECOVERY && (peer_may_change || rx_gear != 2'(gear))))) begin
         fail($sformatf("hibernate requested in %s", state_name(link_state)));
       end
     end
@@ -1898,9 +1960,14 @@ module ssic_partner
     if (link_state == L_GEAR && tx_hibern8 && $realtime >= gear_wake_at) begin
       wake("gear change done");
     end
-    // training that has not ended after the U0 recovery period starts Recovery again with a new burst
+    // training that has not ended after the U0 recovery period starts Recovery again with a new burst, at a
+    // gear other than 3 by way of a return to gear 3
     if (link_state == L_RECOVERY && $realtime - training_since > recovery_time) begin
-      enter_recovery("training not ended within the U0 recovery period");
+      if (gear != 3) begin
+        return_gear();
+      end else begin
+        enter_recovery("training not ended within the U0 recovery period");
+      end
     end
     if (link_state == L_RECOVERY && $realtime - training_since > training_limit) begin
       fail("training did not complete");
@@ -1922,6 +1989,14 @@ module ssic_partner
       fail($sformatf("no link command received for %0.0f ps", ($realtime - last_lcmd_received) / 1ps));
     end
   end
+
+  function automatic void return_gear();
+    gear_returns++;
+    hibernate_gear = 3;
+    link_state = L_GEAR;
+    gear_wake_at = $realtime + hibernate_time;
+    note($sformatf("training at gear %0d not ended, returning to gear 3, hibernating", gear));
+  endfunction
 
   // reference vectors of the model
 
