@@ -2163,17 +2163,17 @@ module galliwasp_tb;
     reg_write_value(U0_RECOVERY_TICKS, 32'd9000);
     partner.recovery_time = 9000 * core_period;
 
-    step = "lane reset after the partner ended the exchange to HS-G2";
-    split_gear_change(SPLIT_LANE_RESET, 2);
+    step = "lane reset after the partner ended the exchange from HS-G2 to HS-G1";
+    split_gear_change(SPLIT_LANE_RESET, 2, 1);
 
-    step = "tx reset after the partner ended the exchange to HS-G1";
-    split_gear_change(SPLIT_TX_RESET, 1);
+    step = "tx reset after the partner ended the exchange from HS-G1 to HS-G2";
+    split_gear_change(SPLIT_TX_RESET, 1, 2);
 
-    step = "link disabled after the partner ended the exchange to HS-G2";
-    split_gear_change(SPLIT_DISABLE, 2);
+    step = "link disabled after the partner ended the exchange from HS-G2 to HS-G1";
+    split_gear_change(SPLIT_DISABLE, 2, 1);
 
-    step = "partner reset after this side ended the exchange to HS-G1";
-    split_gear_change(SPLIT_PARTNER_RESET, 1);
+    step = "partner reset after this side ended the exchange from HS-G3 to HS-G1";
+    split_gear_change(SPLIT_PARTNER_RESET, 3, 1);
 
     check_idle_status();
     finish();
@@ -2363,9 +2363,9 @@ module galliwasp_tb;
     gear_history_at.push_back($realtime);
   end
 
-  // one side ends the TS2 exchange of a gear change from gear 3 and changes gear, and the other starts again at
-  // gear 3. the side that changed returns to gear 3 when its training stalls, and the change is made again.
-  task automatic split_gear_change(input int kind, input int new_gear);
+  // one side ends the TS2 exchange of a gear change and changes gear, and the other starts again at the old gear.
+  // every side whose training then stalls at a gear other than 3 returns to gear 3, and the change is made again.
+  task automatic split_gear_change(input int kind, input int old_gear, input int new_gear);
     logic [31:0] status;
     logic [31:0] value;
     logic [31:0] return_status;
@@ -2381,6 +2381,7 @@ module galliwasp_tb;
     int returns_before;
     int recovery_before;
     int entries;
+    int return_index;
     bit return_read;
     int gears_expected[$];
 
@@ -2391,6 +2392,24 @@ module galliwasp_tb;
     hibernate_ticks = $urandom_range(1000, 3000);
     reg_write_value(HIBERNATE_TICKS, 32'(hibernate_ticks));
     partner.hibernate_time = hibernate_ticks * core_period;
+
+    // plain change to the old gear
+    if (old_gear != 3) begin
+      partner.target_gear = old_gear;
+      reg_write_value(CONTROL, {28'h0, 2'(old_gear), 2'b11});
+      reg_write_value(COMMAND, 32'h0000_0010);
+      wait_time(200ns);
+      wait_u0(20us);
+      reg_read(STATUS, status);
+      if (rmmi_tx_gear != 2'(old_gear) || partner.gear != old_gear || status[5:4] != 2'(old_gear)) begin
+        fail($sformatf("gear %0d on rmmi_tx_gear, %0d at the partner and %0d in STATUS after a change to %0d",
+                       rmmi_tx_gear, partner.gear, status[5:4], old_gear));
+      end
+      exchange(2);
+      counters_expected[C_RECOVERY] += 2;
+      check_counters();
+    end
+
     cut_before = partner.cut_received;
     bad_before = rx_bad_payloads;
     returns_before = partner.gear_returns;
@@ -2409,6 +2428,8 @@ module galliwasp_tb;
     end
     gear_history.delete();
     gear_history_at.delete();
+    gear_history.push_back(int'(rmmi_tx_gear));
+    gear_history_at.push_back($realtime);
     partner.target_gear = new_gear;
     reg_write_value(CONTROL, {28'h0, 2'(new_gear), 2'b11});
     reg_write_value(COMMAND, 32'h0000_0010);
@@ -2446,12 +2467,14 @@ module galliwasp_tb;
       offset = $urandom_range(0, 2500);
       #(offset * 1ps);
 
-      // the partner has received eight TS2 and sent its sixteenth, and this side still sends TS2
-      if (partner.ts2_run < 8 || partner.peer_ts_gear != new_gear || $realtime - partner.last_ts2_received > 10ns
-          || rmmi_tx_burst != 4'b1111 || rmmi_tx_hibern8 != 4'b0000) begin
-        fail($sformatf("precondition: partner received %0d TS2 at gear %0d, the last %0.1f ns ago, and this side drives burst %b hibernate %b",
+      // the partner has received eight TS2 and sent its sixteenth, and this side still sends TS2 at the old gear.
+      // a training set lasts twice as long for each gear below 3.
+      if (partner.ts2_run < 8 || partner.peer_ts_gear != new_gear
+          || $realtime - partner.last_ts2_received > 10ns * (1 << (3 - old_gear))
+          || rmmi_tx_burst != 4'b1111 || rmmi_tx_hibern8 != 4'b0000 || rmmi_tx_gear != 2'(old_gear)) begin
+        fail($sformatf("precondition: partner received %0d TS2 at gear %0d, the last %0.1f ns ago, and this side drives burst %b hibernate %b at gear %0d",
                        partner.ts2_run, partner.peer_ts_gear, ($realtime - partner.last_ts2_received) / 1ns,
-                       rmmi_tx_burst, rmmi_tx_hibern8));
+                       rmmi_tx_burst, rmmi_tx_hibern8, rmmi_tx_gear));
       end
       check_data_queued();
 
@@ -2471,11 +2494,12 @@ module galliwasp_tb;
         end
         default: begin
           $display("%0.0f ps: CONTROL[0] write started %0d ps after the partner's sixteenth TS2", $realtime / 1ps, offset);
-          // disabled at once and at gear 3, because no gear change is under way here
+          // disabled at once and at the old gear, because no gear change is under way here
           reg_write_value(CONTROL, {28'h0, 2'(new_gear), 2'b10});
           reg_read(STATUS, status);
-          if (status[5:0] != 6'h30) begin
-            fail($sformatf("precondition: STATUS %08h after CONTROL[0] was cleared, expected disabled at gear 3", status));
+          if (status[5:0] != {2'(old_gear), 4'd0}) begin
+            fail($sformatf("precondition: STATUS %08h after CONTROL[0] was cleared, expected disabled at gear %0d", status,
+                           old_gear));
           end
           wait_time(1us);
           reg_write_value(CONTROL, {28'h0, 2'(new_gear), 2'b11});
@@ -2483,7 +2507,7 @@ module galliwasp_tb;
       endcase
       start = $realtime;
 
-      // the partner changes gear while this side trains at gear 3
+      // the partner changes gear while this side trains at the old gear
       while (partner.gear != new_gear) begin
         cycles(10);
         if ($realtime - start > hibernate_ticks * core_period + 2us) begin
@@ -2492,22 +2516,23 @@ module galliwasp_tb;
         end
       end
       reg_read(STATUS, status);
-      if (status[5:0] != 6'h31 || rmmi_tx_gear != 2'd3) begin
-        fail($sformatf("precondition: STATUS %08h and rmmi_tx_gear %0d when the partner changed gear, expected Recovery at gear 3",
-                       status, rmmi_tx_gear));
+      if (status[5:0] != {2'(old_gear), 4'd1} || rmmi_tx_gear != 2'(old_gear)) begin
+        fail($sformatf("precondition: STATUS %08h and rmmi_tx_gear %0d when the partner changed gear, expected Recovery at gear %0d",
+                       status, rmmi_tx_gear, old_gear));
       end
     end
 
     // a plain gear change, with 1 us for its stall, burst start and training, and the split's two U0 recovery
     // periods, three hibernate times and 2 us
     bound = (2 * 9000 + 4 * hibernate_ticks) * core_period + 3us;
+    return_index = kind == SPLIT_PARTNER_RESET ? 2 : 1;
     status = 0;
     return_read = 0;
     while (partner.link_state != partner.L_U0 || !partner.peer_in_u0 || status[3:0] != 4'd2) begin
       cycles(20);
       read_start = $realtime;
       reg_read(STATUS, status);
-      if (!return_read && gear_history.size() >= 2 && read_start > gear_history_at[1]) begin
+      if (!return_read && gear_history.size() > return_index && read_start > gear_history_at[return_index]) begin
         return_read = 1;
         return_status = status;
       end
@@ -2524,17 +2549,17 @@ module galliwasp_tb;
       fail($sformatf("gear %0d on rmmi_tx_gear, %0d at the partner and %0d in STATUS after a change to %0d",
                      rmmi_tx_gear, partner.gear, status[5:4], new_gear));
     end
+    // this side returns to gear 3 in every kind, from the new gear or from the old one
     if (kind == SPLIT_PARTNER_RESET) begin
-      gears_expected = '{new_gear, 3, new_gear};
+      gears_expected = '{3, new_gear, 3, new_gear};
       if (partner.gear_returns != returns_before) begin
         fail($sformatf("the partner returned %0d times without having changed gear", partner.gear_returns - returns_before));
       end
-      if (!return_read || return_status[5:0] != 6'h36) begin
-        fail($sformatf("STATUS %08h after rmmi_tx_gear returned to 3, expected the gear change state at gear 3",
-                       return_status));
-      end
     end else begin
-      gears_expected = '{new_gear};
+      gears_expected = '{old_gear, 3, new_gear};
+      if (gear_history.size() > 1 && gear_history[1] == new_gear) begin
+        fail($sformatf("precondition: rmmi_tx_gear took %p, so this side ended its own exchange", gear_history));
+      end
       if (partner.gear_returns != returns_before + 1) begin
         fail($sformatf("the partner returned %0d times, expected once", partner.gear_returns - returns_before));
       end
@@ -2542,14 +2567,21 @@ module galliwasp_tb;
     if (gear_history != gears_expected) begin
       fail($sformatf("rmmi_tx_gear took %p, expected %p", gear_history, gears_expected));
     end
+    if (!return_read || return_status[5:0] != 6'h36) begin
+      fail($sformatf("STATUS %08h after rmmi_tx_gear returned to 3, expected the gear change state at gear 3",
+                     return_status));
+    end
 
-    // Recovery is entered for the command and after the change made again, once more when the link is enabled
-    // again, and after this side's own change and after its return
-    entries = kind == SPLIT_DISABLE ? 3 : kind == SPLIT_PARTNER_RESET ? 4 : 2;
+    // Recovery is entered for the command, for this side's own change, once more when the link is enabled
+    // again, and for the return and the change made again
+    entries = 3;
+    if (kind == SPLIT_PARTNER_RESET || kind == SPLIT_DISABLE) begin
+      entries++;
+    end
     reg_read(RECOVERY_COUNT, value);
-    $display("%0.0f ps: U0 at gear %0d %0.2f us after the split (bound %0.2f us, HIBERNATE_TICKS %0d), RECOVERY_COUNT +%0d, %0d partner returns",
+    $display("%0.0f ps: U0 at gear %0d %0.2f us after the split (bound %0.2f us, HIBERNATE_TICKS %0d), RECOVERY_COUNT +%0d (expected +%0d), %0d partner returns, rmmi_tx_gear %p",
              $realtime / 1ps, new_gear, elapsed / 1us, bound / 1us, hibernate_ticks, int'(value) - recovery_before,
-             partner.gear_returns - returns_before);
+             entries, partner.gear_returns - returns_before, gear_history);
 
     drain(40us);
     if (partner.cut_received - cut_before > 1 || rx_bad_payloads - bad_before > 1) begin
