@@ -18,6 +18,10 @@ specification and the RTL.
 Rows 31 to 35 come from a review of the release 1.3 repair of row 24,
 which worked cases through the RTL by reasoning and in a scratch loopback
 bench of one block whose transmit lanes drive its own receive lanes.
+Rows 36 to 40 come from a review of the first form of the release 1.4
+repair of row 31, by reasoning and in a scratch bench of two blocks
+connected lane to lane, in which a burst is received only if it starts and
+stays at the receiver's gear.
 Checks that need a signal inside the block cannot be bench checks, because
 the same bench runs on the netlists, so those were run once with internal
 probes outside the bench and are named as such.
@@ -369,15 +373,21 @@ probes outside the bench and are named as such.
        This side starts Recovery at the old gear and the partner changes
        gear, so both restart Recovery every U0 recovery period until a core
        reset.
+       The same split follows a link disable in that window, and a lone
+       reset on the partner side as it would end its exchange after this
+       side has ended its own.
      - medium
-     - Open. No rule at this side's end of the exchange can tell whether
-       the partner has ended its own, and one that commits earlier moves
-       the same split to the partner.
-       A fallback (return to the old gear when the first training at the
-       new one sees no burst for a U0 recovery period) would settle it and
-       is a change of the protocol, so it is left out.
-       The specification names the window (section Gear change).
-     - None
+     - Mended in release 1.4. No rule at one side's end of the exchange can
+       tell whether the other side has ended its own, so training at a gear
+       other than 3 that stalls for a U0 recovery period returns to gear 3,
+       which is left only by a change that both sides agree, and the change
+       is then made again (specification, section Gear change).
+     - +test=gear, steps "lane reset after the partner ended the exchange
+       from HS-G2 to HS-G1", "tx reset after the partner ended the exchange
+       from HS-G1 to HS-G2", "link disabled after the partner ended the
+       exchange from HS-G2 to HS-G1" and "partner reset after this side
+       ended the exchange from HS-G3 to HS-G1", each of which failed on
+       release 1.3's RTL
    * - 32
      - In the first version of the release 1.3 repair, the gear sent to
        the lanes followed the gear that they reported.
@@ -419,4 +429,56 @@ probes outside the bench and are named as such.
      - low
      - Open. Found by reasoning and not simulated. A fix would put the
        framers' reset behind one more tx_wclk flop.
+     - None
+   * - 36
+     - In the first form of the row 31 repair, a side returned to its gear
+       from before the change when it heard no burst after the change.
+       With CONTROL[0] cleared on one side as it entered GEAR_STALL and set
+       again 60 us later, that side heard the other's burst while disabled
+       and kept the new gear, and the other returned, so the two sides
+       stayed split (the RTL before the repair reached U0 0.6 us after the
+       enable).
+       A 30 us tx reset as one side left GEAR_HOLD did the same.
+     - high
+     - Mended before release 1.4: hearing the partner does not show that
+       the partner hears this side, so the return no longer depends on
+       what was heard, and every side whose training stalls at a gear other
+       than 3 returns to gear 3.
+     - The scratch two-block bench (disable and long tx reset cases)
+   * - 37
+     - In the same form, hibernate times that differed by about the U0
+       recovery period, or a tx reset of about one U0 recovery period in
+       GEAR_HOLD, let one side leave hibernate while the other's burst at
+       the new gear was still arriving, so it never armed its return, and
+       the sides stayed split or returned and changed again without end.
+     - medium
+     - Mended before release 1.4 as row 36.
+       The hibernate time of each side must be well below the U0 recovery
+       period of the other (specification, section Gear change, and the
+       HIBERNATE_TICKS row of the interface specification).
+     - The scratch two-block bench (hibernate time sweep, tx reset in
+       GEAR_HOLD)
+   * - 38
+     - In the same form, U0 recovery periods of 40 us and 10 us with a tx
+       reset as one side entered GEAR_STALL left one side hearing the other
+       but not heard, and the sides stayed split.
+     - medium
+     - Mended before release 1.4 as row 36.
+     - The scratch two-block bench (unequal U0 recovery periods)
+   * - 39
+     - A gear command taken in the cycle in which the training ends with a
+       gear agreed changes the training sets' gear as this side enters
+       GEAR_STALL, so this side changes to the newly commanded gear while
+       the partner changes to the agreed one.
+     - low
+     - Not changed. Both sides then stall at gears other than 3 and return
+       to gear 3, and the newly commanded gear is agreed or refused from
+       there. Found by reasoning and not simulated.
+     - None
+   * - 40
+     - A core reset of one side while the link runs at a gear other than 3
+       takes that side to gear 3 and leaves the other at its gear.
+     - low
+     - Mended by the row 31 repair: the other side's training stalls and
+       returns to gear 3. Found by reasoning and not simulated.
      - None

@@ -1049,8 +1049,9 @@ different gears meet at gear 3, where the training sets still carry the
 target gear and the change is made again.
 A lane that lost its MK0 to a reset at a gear other than 3 realigns in the
 same way, and the link changes back to that gear.
-The return and the change made again each enter Recovery once more, so
-RECOVERY_COUNT counts two more entries on a side that returns.
+The return ends in Recovery, as does the change made again, and
+RECOVERY_COUNT counts each of these entries, while a restart of the training
+within Recovery is not counted.
 A split costs at most the two sides' U0 recovery periods, three hibernate
 times and 2 us beyond a plain gear change.
 The hibernate time of each side must be well below the U0 recovery period
