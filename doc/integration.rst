@@ -10,10 +10,12 @@ with twelve register file macros inside.
 Its ports and registers are specified in the interface specification, and its
 design, timing targets and floorplan in the specification.
 
-Release 1.3 is the current release, built from synthesis, and it is not
-signed off; the README names its commit and says what is open. Its ports, pins, pin order, outline and scan ports are those of
-releases 1.0 to 1.2. The figures in these notes come from its release run
-(section Release views) unless a section names another run.
+Release 1.4 is the current release, built from synthesis and signed off,
+and the README names its commit and says what is open.
+Its ports, pins, pin order, outline and scan ports are those of releases
+1.0 to 1.3.
+The figures in these notes come from its sign-off (section Release views)
+unless a section names another run.
 
 Views
 -----
@@ -68,13 +70,13 @@ Release views
 -------------
 
 ``make views views-check views-selftest`` built every view of the table
-above from release 1.3's signed database and the parasitics of its sign-off
-(``SIGNOFF PASS galliwasp``), and both checks and the self-test passed.
+above from release 1.4's signed database and the parasitics of its
+sign-off, and both checks and the self-test passed.
 The abstract matched the database in size and in all 626 pins, with 339
 signal pins on the east M4, 180 on the west M4, 77 on the north M5 and 28 on
 the south M5, 14 ``VDD`` and 15 ``VSS`` M9 straps each inside its pin, and
 every layer from M1 to M9 covered.
-The pins, their order and the outline are those of releases 1.0 to 1.2.
+The pins, their order and the outline are those of releases 1.0 to 1.3.
 The models differed from the block as follows (model slack less block slack,
 positive where the model is optimistic).
 
@@ -87,35 +89,35 @@ positive where the model is optimistic).
      - Setup, scan ports
      - Hold, scan ports
    * - ``func`` SS
-     - -1.8 to +8.5 ps
-     - -50.1 to +3.5 ps
-     - -4.7 to +12.2 ps
-     - -53.7 to +4.7 ps
+     - -1.6 to +8.2 ps
+     - -49.8 to +3.1 ps
+     - -7.2 to +14.8 ps
+     - -58.3 to +7.4 ps
    * - ``func`` TT
-     - -0.5 to +6.7 ps
+     - -0.4 to +6.7 ps
      - -35.9 to +1.5 ps
-     - -3.5 to +11.4 ps
-     - -40.5 to +4.4 ps
+     - -5.5 to +15.0 ps
+     - -45.6 to +5.8 ps
    * - ``func`` FF
-     - 0.0 to +6.0 ps
-     - -28.2 to +0.9 ps
-     - -3.3 to +11.1 ps
-     - -33.4 to +3.9 ps
+     - -1.1 to +6.2 ps
+     - -28.2 to +1.7 ps
+     - -4.3 to +14.9 ps
+     - -38.6 to +4.7 ps
    * - ``shift`` SS
-     - -1.9 to +8.5 ps
-     - -50.1 to +3.5 ps
-     - -4.7 to +12.2 ps
-     - -53.7 to +4.7 ps
+     - -1.5 to +8.2 ps
+     - -49.8 to +3.2 ps
+     - -7.2 to +14.8 ps
+     - -58.3 to +7.4 ps
    * - ``shift`` FF
-     - 0.0 to +6.0 ps
-     - -28.2 to +0.9 ps
-     - -3.3 to +11.1 ps
-     - -33.4 to +3.9 ps
+     - -1.1 to +6.2 ps
+     - -28.2 to +1.7 ps
+     - -4.3 to +14.9 ps
+     - -38.6 to +4.7 ps
 
-At the boundary, release 1.3's sign-off reads setup slack of +21.4 ps (func,
-slow corner, ``up_rxd_tready`` into upstream_rx) and hold slack of +3.7 ps
-(fast corner, ``scan_in[5]`` into the first flop of its chain), IR drop of
-1.47% and 1.21% and power of 103.4 mW (estimates).
+At the boundary, release 1.4's sign-off reads setup slack of +19.5 ps (func,
+slow corner, ``up_rxd_tready`` into upstream_rx) and hold slack of +9.2 ps
+(fast corner, ``up_txh_valid`` into upstream_tx), IR drop of 1.47% and
+1.21% and power of 103.5 mW (estimates).
 The elastic buffers are 20 words deep, so the scan chains are shorter than
 in releases 1.0 and 1.1 (section Test mode and scan).
 What the ports show for received framing sets and flagged symbols is in
@@ -330,6 +332,10 @@ HS-G3, so the partner's link layer and the PHY must be reset with the core,
 and the chip's reset sequencing must provide this.
 A lone tx or lane reset is handled as a link error, and traffic resumes after
 Recovery without loss.
+One at the end of a gear change, like a link disable there, can leave the
+two sides at different gears until both return to gear 3 and change again
+(specification, section Gear change), so each side's HIBERNATE_TICKS must be
+well below the other side's U0_RECOVERY_TICKS.
 The specification tabulates the outcome of each lone reset.
 
 Port budgets
@@ -463,25 +469,25 @@ because the scan flops have only an inverting output.
      - Flops
    * - ``scan_in[0]`` to ``scan_out[0]``
      - ``core_clk``
-     - 653
+     - 654
    * - ``scan_in[1]`` to ``scan_out[1]``
      - ``core_clk``
-     - 669
+     - 670
    * - ``scan_in[2]`` to ``scan_out[2]``
      - ``core_clk``
-     - 655
+     - 660
    * - ``scan_in[3]`` to ``scan_out[3]``
      - ``core_clk``
-     - 663
+     - 658
    * - ``scan_in[4]`` to ``scan_out[4]``
      - ``core_clk``
-     - 667
+     - 655
    * - ``scan_in[5]`` to ``scan_out[5]``
      - ``core_clk``
-     - 661
+     - 673
    * - ``scan_in[6]`` to ``scan_out[6]``
      - ``core_clk``
-     - 655
+     - 654
    * - ``scan_in[7]`` to ``scan_out[7]``
      - ``core_clk``
      - 654
@@ -493,7 +499,7 @@ because the scan flops have only an inverting output.
      - 634 each
 
 The chain lengths are those of the release run.
-The longest chain, 669 flops, shifts in 6.69 us at 100 MHz.
+The longest chain, 673 flops, shifts in 6.73 us at 100 MHz.
 Scan capture is not a separately timed mode.
 
 Register file macros
@@ -532,11 +538,11 @@ latency.
 
 The results on the release views are in section Release views.
 
-The model reads pessimistic hold at the outputs, by up to 50.1 ps on the data
-ports at the slow corner and 28.6 ps at the fast one, because its output
+The model reads pessimistic hold at the outputs, by up to 49.8 ps on the data
+ports at the slow corner and 28.2 ps at the fast one, because its output
 budgets count from the late clock arrival.
 The optimistic end is set by the clock pin's driver (about 8 ps at the slow
-corner) on the outputs' setup, and the scan outputs read up to 14.4 ps
+corner) on the outputs' setup, and the scan outputs read up to 15.0 ps
 optimistic for setup.
 
 Known weaknesses
@@ -545,12 +551,12 @@ Known weaknesses
 - All four ``tx_wclk`` lane gates share one enable, so no lane is gated on
   its own; the specification shows that the lanes enter and leave stall and
   hibernate together.
-- The gated share of core_clk flops is 86.3%, 1.3 points over the plan's 85%.
+- The gated share of core_clk flops is 86.1%, 1.1 points over the plan's 85%.
 - The regions are not fenced, so the TX and BUF trees span most of the die.
-- Hold repair put 1,798 cells in, after the tree and at global route, most
+- Hold repair put 1,794 cells in, after the tree and at global route, most
   of them on input ports and the register files' inputs.
-- Fast-corner hold inside the block is thin on the scan input ports: +0.9 ps
-  on ``scan_in[6]``, whose port buffer drives the first flop's SI pin.
+- Fast-corner hold inside the block is thin on the input ports: +9.2 ps on
+  ``up_txh_valid`` into upstream_tx.
 - A link command that found the receive command queue full would be
   dropped; the specification bounds the arrivals so that at most three of
   the four entries are held.
@@ -559,14 +565,14 @@ Known weaknesses
   block's pins must be checked and repaired for antennas at the chip level.
 - The reset inputs are bounded by a 1.0 ns delay that ignores the clock
   latency, which a model cannot carry, so through a model they read later by
-  the clock's insertion delay than in the block (about 270 ps on
+  the clock's insertion delay than in the block (about 280 ps on
   ``core_rst_n`` at the slow corner).
   In ``shift`` the same holds for ``up_rxh_valid``, ``up_rxd_tvalid``,
   ``up_txh_ready`` and ``up_txd_tready``, whose worst paths start at
   ``core_rst_n`` and pass the reset synchronizer's bypass.
   These are listed, not compared, by the model check, and should be timed
   on the netlist with the SPEF.
-- Through a model the scan outputs read up to 14.4 ps optimistic for setup,
+- Through a model the scan outputs read up to 15.0 ps optimistic for setup,
   where they carry no data in ``func``.
 - A tool that cannot read the ``_min.lib`` copy as the min library times
   hold at the outputs on the latest path, up to 170 ps optimistic on the

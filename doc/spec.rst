@@ -2009,8 +2009,8 @@ In ``shift`` every clock runs at 100 MHz, ``test_mode`` forces every gate open
 and bypasses the reset synchronizers, and ``scan_en`` selects the scan path.
 The chains are flushed by the project's own scan shift simulation.
 
-The table gives the chains as stitched at EB_DEPTH 20 in the release 1.3 build
-(record release_1_3, listing scan_chains.txt).
+The table gives the chains as stitched at EB_DEPTH 20 in the release 1.4 build
+(record release_1_4, listing scan_chains.txt).
 Each lane holds more flops than first planned, because its elastic buffer
 stores 20 words of 27 bits in flops.
 
@@ -2025,8 +2025,8 @@ stores 20 words of 27 bits in flops.
    * - ``scan_in[7:0]`` to ``scan_out[7:0]``
      - core_clk
      - 6,000
-     - 5,277
-     - 669
+     - 5,278
+     - 673
    * - ``scan_in[8]`` to ``scan_out[8]``
      - tx_wclk
      - 200
@@ -2038,7 +2038,7 @@ stores 20 words of 27 bits in flops.
      - 634 each
      - 634
 
-The longest chain (669 flops) shifts in 6.69 us at 100 MHz.
+The longest chain (673 flops) shifts in 6.73 us at 100 MHz.
 
 Sizing
 ------
@@ -2201,8 +2201,13 @@ Releases
      - The flow from synthesis of ``rtl/`` at 3930e03, which adds the gear
        change repair of section RTL freeze to release 1.2's RTL, and the
        ECO stage's metal-free hold pass.
+   * - 1.4
+     - c72874a
+     - The flow from synthesis of ``rtl/`` at 80e5d70, which adds the return
+       to gear 3 of section RTL freeze to release 1.3's RTL, and the ECO
+       stage's metal-free hold pass.
 
-Releases 1.2 and 1.3 change registers and their flops, so each is built
+Releases 1.2 to 1.4 change registers and their flops, so each is built
 anew and not made as an ECO.
 The scripts, patches and sign-off configuration of release 1.1
 (``flow/eco_framing.mk`` and the scripts it names, ``eco/``,

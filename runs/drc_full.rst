@@ -199,6 +199,26 @@ and that the sign-off counts among those of stock blocks. The nine
 GATE.ACTIVE.S.4 markers and the M1.S.4-5 marker were not traced to their
 cells in this run.
 
+Result on the release 1.4 GDS
+-----------------------------
+
+``make drc`` (8 jobs) ran the same stage on release 1.4's signed GDS, built
+from synthesis (record release_1_4), and counted 121,958 markers in 18
+rules, every one of them named by the sign-off as broken by stock blocks
+too::
+
+    total 121958 markers in 48 windows, 258 rules checked, 182786 markers in the overlaps left to the neighbouring windows
+    DRC FAIL 121958 markers
+
+Rule by rule, release 1.4 against release 1.3: V7.M8.AUX.2 40,572 (same),
+V4.M5.AUX.2 26,444 (same), V6.M7.AUX.2 16,240 (same), V2.M3.AUX.2 9,034
+(same), M1.S.2 8,363 (8,335), LIG.S.4-5 7,936 (same), V5.M6.AUX.2 5,692
+(5,534), LIG.LISD.S.7 3,264 (same), V1.S.4 1,548 (1,583), M4.S.5 1,110
+(1,142), V0.S.1 835 (same), M1.S.6 578 (521), M5.S.5 162 (156), GATE.S.1
+99 (88), M4.S.3 38 (30), M4.S.4 14 (16), GATE.ACTIVE.S.4 17 (9) and
+LIG.SDT.S.8 12 (same). M1.S.4-5 shows no marker. The 17 GATE.ACTIVE.S.4
+markers were not traced to their cells in this run.
+
 Not run
 -------
 

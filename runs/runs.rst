@@ -225,3 +225,19 @@ routing.
      - routing 0
      - 0 judged in the sign-off's draw; 121,752 with the deck over the whole die, all in rules that stock blocks break
      - 6,310.9 um2 of cells in a 158.42 x 106.34 um die
+   * - release_1_4 (f92424d)
+     - layout from synthesis of the first form of the row 31 repair, stopped in its finishing step because its review found three ways in which that form split the gears for good (design review, rows 36 to 38)
+     - +22.2 (global route)
+     - 0
+     - not measured
+     - routing 0 at global route
+     - not finished
+     - not measured
+   * - release_1_4 (release 1.4)
+     - layout from synthesis at 80e5d70, make signoff at the release commit: SIGNOFF PASS (28 passed), every own check, views and both view checks passed; signoff run --release SIGNOFF PASS (29 passed, record compared)
+     - +19.5 (sign-off, slow corner)
+     - 0
+     - +9.2 (sign-off, fast corner)
+     - routing 0
+     - 0 judged in the sign-off's draw; 121,958 with the deck over the whole die, all in rules that stock blocks break
+     - 6,330.6 um2 of cells in a 158.42 x 106.34 um die
