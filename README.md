@@ -153,7 +153,7 @@ split of the gears at the end of the TS2 exchange (row 31), with four
 +test=gear steps that fail on release 1.3's RTL.
 
 Open (each stands in [signoff/pending](signoff/pending), under a key of the
-project's own except the first):
+project's own):
 
 - Hold cells: 1,794, above the aim of 1,000; the input ports and
   the register files' inputs need about 1,100 by themselves, which the scan
